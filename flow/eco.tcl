@@ -47,8 +47,16 @@ foreach inst [$block getInsts] {
 # Repair with the routed parasitics
 # The old cells are locked, so that legalization moves only new and
 # resized cells and the rest of the routing holds.
+# Setup is repaired here only when it misses by less than 100 ps, as at
+# global route: a larger miss is logic depth, and repair on the routed
+# database at this size runs for hours without recovering it.
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0 -hold_margin 10 -skip_last_gasp
+if {$setup > -100.0} {
+  repair_timing -setup -hold -setup_margin 0 -hold_margin 10 -skip_last_gasp
+} else {
+  puts [format "eco: setup misses by %.1f ps, beyond 100 ps: hold repair only" $setup]
+  repair_timing -hold -hold_margin 10
+}
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -90,8 +98,6 @@ global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.r
 # Route the changed nets in detail
 set stage_start [clock seconds]
 detailed_route \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] \
   -output_drc $flow_dir/eco_drc.rpt \
   -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $stage_start}] s"

@@ -78,6 +78,8 @@ estimate_parasitics -global_routing
 lassign [report_slack "after repair"] setup hold
 
 # Repair antennas
+# ASAP7's technology LEF has no antenna rules and its library no diode, so
+# the router warns (GRT-0246) and the repair finds nothing to do.
 repair_antennas -iterations 3
 check_placement
 global_connect
@@ -96,8 +98,6 @@ if {$setup < $setup_limit && !$route_anyway} {
 # Route in detail
 set stage_start [clock seconds]
 detailed_route \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] \
   -output_drc $flow_dir/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1

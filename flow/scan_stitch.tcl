@@ -43,27 +43,66 @@ dict for {clock flops} $domains {
   puts "scan: $clock has [llength $flops] scan flops in [dict get $scan_chains_by_clock $clock] chains"
 }
 
-# Order each domain's flops into chains by location
-# Each chain takes a strip of the die, runs north along its west half and
-# back south along its east half, so that both ends sit near the south edge.
+# Order each domain's flops into chains by clock group and location
+# Flops are grouped by the net on their clock pin, which is a clock gate's
+# output or the domain's ungated root, so that after the tree is built a
+# chain crosses from one subtree to another only where one group ends.
+# Neighbours on subtrees of different latency made about 12,000 scan hold
+# misses (run cts-01) when the chains were ordered by location alone.
+# Groups follow each other by their centre, in strips across the die that
+# run north and south in turn; inside a group the flops run the same way in
+# strips of about 64 flops.
+proc serpentine {entries strips} {
+  # entries: {x y item}; returns the items in strips by x, alternating in y
+  set by_x [lsort -integer -index 0 $entries]
+  set size [llength $by_x]
+  set order {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set part [lrange $by_x [expr {$strip * $size / $strips}] [expr {($strip + 1) * $size / $strips - 1}]]
+    if {$strip % 2} {
+      set part [lsort -integer -decreasing -index 1 $part]
+    } else {
+      set part [lsort -integer -index 1 $part]
+    }
+    foreach entry $part {
+      lappend order [lindex $entry 2]
+    }
+  }
+  return $order
+}
+
 set chains {}
 set chain_clocks {}
 foreach {clock count} $scan_chains_by_clock {
-  set flops [dict get $domains $clock]
-  set placed {}
-  foreach flop $flops {
-    lappend placed [concat [$flop getLocation] [list $flop]]
+  set groups [dict create]
+  foreach flop [dict get $domains $clock] {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
   }
-  set by_x [lsort -integer -index 0 $placed]
-  set size [llength $by_x]
+  set centres {}
+  dict for {net members} $groups {
+    set placed {}
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      lappend placed [list $x $y $flop]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set size [llength $members]
+    set inside [serpentine $placed [expr {max(1, $size / 64)}]]
+    lappend centres [list [expr {$sum_x / $size}] [expr {$sum_y / $size}] $inside]
+  }
+  set ordered {}
+  foreach inside [serpentine $centres [expr {2 * $count}]] {
+    lappend ordered {*}$inside
+  }
+  puts "scan: $clock has [dict size $groups] clock groups"
+  set size [llength $ordered]
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $size / $count}]
     set last [expr {($chain + 1) * $size / $count - 1}]
-    set strip [lrange $by_x $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-    set order [lmap entry [concat $north $south] {lindex $entry 2}]
+    set order [lrange $ordered $first $last]
 
     # Keep a synchronizer's first stage off the end of the chain
     # Move the last flop that is no first stage to the end.

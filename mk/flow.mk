@@ -13,8 +13,8 @@ synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 scan: $(FLOW_DIR)/scan.odb
 pdn: $(FLOW_DIR)/pdn.odb
-place: $(FLOW_DIR)/place_func.txt $(FLOW_DIR)/place_shift.txt
-cts: $(FLOW_DIR)/cts_func.txt $(FLOW_DIR)/cts_shift.txt
+place: $(FLOW_DIR)/place_timing.txt
+cts: $(FLOW_DIR)/cts_timing.txt
 
 # Input stamps
 # Each stamp holds a hash of its stage's inputs and settings, and is
@@ -80,14 +80,14 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
 	$(call run_stage,place,$(FLOW_ENV) $(OPENROAD) flow/place.tcl)
 
 # Time a stage's database in each mode
+.PRECIOUS: $(FLOW_DIR)/%_report.stamp
 $(FLOW_DIR)/%_report.stamp: $(FLOW_DIR)/%.odb FORCE
 	$(call stamp,$(FLOW_DIR)/$*.odb flow/report.tcl flow/timing_views.tcl constraints/func.sdc constraints/shift.sdc)
 
-$(FLOW_DIR)/%_func.txt: $(FLOW_DIR)/%_report.stamp
+$(FLOW_DIR)/%_timing.txt: $(FLOW_DIR)/%_report.stamp
 	$(call run_stage,$*_func,$(FLOW_ENV) STAGE=$* MODE=func $(OPENROAD) flow/report.tcl)
-
-$(FLOW_DIR)/%_shift.txt: $(FLOW_DIR)/%_report.stamp
 	$(call run_stage,$*_shift,$(FLOW_ENV) STAGE=$* MODE=shift $(OPENROAD) flow/report.tcl)
+	cat $(FLOW_DIR)/$*_func.txt $(FLOW_DIR)/$*_shift.txt > $@
 
 # Clock tree, hold repair and scheduled offsets
 CTS_INPUTS := flow/cts.tcl flow/skew.tcl flow/timing_views.tcl \
