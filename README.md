@@ -6,9 +6,11 @@ line buffer, and sends whole packets to the NPU bus in weighted fair order, one 
 clk_core cycle. It is one flat ASAP7 block with 19 SRAM macros, and its SRAM and scheduler-loop paths are to be
 closed with scheduled clock skew.
 
-**The design is not signed off.** It is placed at full size, and misses setup on clk_core by about 750 ps
-after placement, in the scheduler's logic depth. The clock-tree, routing and sign-off stages have scripts but
-no complete run yet.
+**The design is not signed off.** The first recorded flow run, from a clean clone of commit 5ac3ade, built the
+clock trees, repaired hold and routed globally with no overflow (runs cts-02 and route-03). It misses setup on
+clk_core by 873 ps after repair at global route, in the scheduler's logic depth and the trees' skew. Detailed
+routing of its 231,036 cells was stopped before its first iteration ended, so there is no routed database, GDS
+or full sign-off run yet.
 
 ![Placement of iarb by unit](doc/layout.png)
 
@@ -25,14 +27,14 @@ reassembly green, link RAMs olive, issue engine blue, FIFO orange, unnamed logic
 | Grants, one channel alone | 1000 per 1000 clk_core cycles | 1000 | bench run single_channel, commit af17e08 |
 | EOP to first word | at most 24 clk_core cycles | 18 | bench run latency, commit af17e08 |
 | Tag loop | at most 10 clk_core cycles | 7 | bench run latency, commit af17e08 |
-| Setup at SS, clk_core | slack 0 (placement goal -56 ps) | -747 ps (open) | run place-07 |
+| Setup at SS, clk_core | slack 0 (placement goal -56 ps) | -747 ps after placement; -873 ps after repair at global route (open) | runs place-07, route-03 (commit 5ac3ade) |
 | Setup at SS, rx_clk | slack 0 (placement goal -59 ps) | +352 ps | run place-07 |
 | Setup at SS, scan_clk | slack 0 | +5356 ps | run place-07 |
-| Hold, SS and FF | slack 0 | not yet measured with a clock tree | |
+| Hold, SS and FF | slack 0 | -2.9 ps after repair at global route, against a 10 ps repair margin (open until routed) | run route-03 (commit 5ac3ade) |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07 |
-| Insertion delay at SS | 350 ps | clk_core 619 to 717 ps, rx_clk 441 to 499 ps, trees without repair (open) | run clock-01 |
-| Skew and scheduled offsets | 80 ps, each offset within 15 ps | offsets missed by 40 to 90 ps on the first trees (open) | run cts-01 |
-| Hold buffers | at most 10% of cell area | not yet measured | |
+| Insertion delay at SS | 350 ps | clk_core 855 ps, rx_clk 1,078 ps at the latest sink (open) | run cts-02 (commit 5ac3ade) |
+| Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew clk_core 224 ps, rx_clk 419 ps at SS; offsets missed by up to 121 ps (open) | run cts-02 (commit 5ac3ade) |
+| Hold buffers | at most 10% of cell area | 8,773 at the clock stage (+1.4% area) and 2,454 at global route (+0.4%); the share of the final area awaits a routed database | runs cts-02, route-03 (commit 5ac3ade) |
 | Idle power | at most 15% of full load | 14.1%, an estimate, placed database without a clock tree | run power-01 |
 | SLVT cells | at most 35% | 0% (LVT only) | run place-07 |
 | Static IR drop | 2% per rail | not yet measured | |
@@ -52,6 +54,9 @@ Open items with their figures stand in `signoff/pending`, and the runs behind ev
 | `make signoff` | every stage to GDS, then the sign-off run and the project's own checks |
 | `make model` | the Murphi models (installs Debian's rumur) |
 | `make xstate` | the four-state reset simulation in Icarus |
+
+The routing stage starts detailed routing only when setup at global route misses by less than 30 ps. `make
+signoff ROUTE_ANYWAY=1` routes a database that misses by more, to bring up the later stages.
 
 The tools are the machine's Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
 pytest, and the `signoff` command, which is the project's sign-off: only SIGNOFF PASS is signed off. The ASAP7
