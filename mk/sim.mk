@@ -1,7 +1,7 @@
 # Bench, model tests and function checks
 
 SIGNOFF_CONFIG := signoff/iarb.toml
-FUNCTION_CHECKS ?= lock,design,bench,goals,mutants
+FUNCTION_CHECKS ?= lock,design,bench,goals,mutants,coverage
 
 .PHONY: model-test function early test
 

@@ -55,11 +55,20 @@ Detailed routing
 ----------------
 
 Detailed routing started at about 13:56 UTC on a database of 231,036
-cells. A detailed-routing trial on the route-02 database, at six threads,
-used 24.8 GB at 10% of the first iteration and 40.4 GB at 20%, on a
-machine of 48 GB. This run's router was stopped with the session, before
-its first iteration ended, so there is no routed database, GDS or sign-off
-run from it.
+cells, at six threads, and the kernel stopped it for lack of memory at 40%
+of its first iteration::
+
+    Completing 10% with 0 violations.   elapsed time = 00:06:42, memory = 28976.25 (MB).
+    Completing 20% with 0 violations.   elapsed time = 00:12:57, memory = 45395.65 (MB).
+    Completing 30% with 23960 violations.   elapsed time = 00:19:09, memory = 47496.88 (MB).
+    Completing 40% with 23960 violations.   elapsed time = 00:27:21, memory = 47334.26 (MB).
+   Out of memory: Killed process 16861 (openroad.bin) total-vm:49687156kB, anon-rss:49005996kB
+   make: *** [mk/backend.mk:21: build/flow/route.odb] Error 137
+
+There is therefore no routed database, GDS or sign-off run from this run.
+The machine has 48 GB. Fewer router threads, or fewer cells, are the two
+ways to bring the router under it. The second is also what timing and the
+size check ask for.
 
 Still open
 ----------

@@ -9,8 +9,8 @@ closed with scheduled clock skew.
 **The design is not signed off.** The first recorded flow run, from a clean clone of commit 5ac3ade, built the
 clock trees, repaired hold and routed globally with no overflow (runs cts-02 and route-03). It misses setup on
 clk_core by 873 ps after repair at global route, in the scheduler's logic depth and the trees' skew. Detailed
-routing of its 231,036 cells was stopped before its first iteration ended, so there is no routed database, GDS
-or full sign-off run yet.
+routing of its 231,036 cells ran out of the machine's 48 GB at 40% of its first iteration, so there is no routed
+database, GDS or full sign-off run yet.
 
 ![Placement of iarb by unit](doc/layout.png)
 
@@ -41,6 +41,7 @@ reassembly green, link RAMs olive, issue engine blue, FIFO orange, unnamed logic
 | Cells | about 50,000; the size check allows 150,000 | 165,177 after synthesis at TAG_BITS 16, 157,818 at 14 (open) | run size-01 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), 16 of 20 | sign-off mutants, commit af17e08 |
 | Scan shift | every chain, balanced within 10% | all 16 chains shift; 33.7% apart (open) | run scan-01 |
+| Coverage, lines and branches | 90% each | 99.43% of lines, 97.77% of branches, no exclusions | sign-off coverage, commit 8aa77c7 |
 | Utilization | 52% | 52% of macros and cells at floorplan | run place-07 |
 
 Open items with their figures stand in `signoff/pending`, and the runs behind every figure in `runs/`.
@@ -49,7 +50,7 @@ Open items with their figures stand in `signoff/pending`, and the runs behind ev
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model tests, bench, goals and mutants, flow through placement, early sign-off, floorplan and scan rules |
+| `make test` | what CI runs: model tests, bench, goals, mutants and coverage, flow through placement, early sign-off, floorplan and scan rules |
 | `make place` | synthesis, floorplan, scan swap and stitch, power grid and placement into `build/flow` |
 | `make signoff` | every stage to GDS, then the sign-off run and the project's own checks |
 | `make model` | the Murphi models (installs Debian's rumur) |
