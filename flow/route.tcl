@@ -1,94 +1,26 @@
-# Routing
+# Detailed routing
+# This stage runs in a process of its own, with no timing views loaded, so
+# that the router has the machine's memory to itself: at six threads in the
+# same process as global routing and repair it ran out of 48 GB (run
+# route-03).
 
 set flow_dir $::env(FLOW_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set ::env(CORNER) "SS FF"
-set ::clock_tree_built 1
-source flow/timing_views.tcl
-read_db $flow_dir/cts.odb
-read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+read_db $flow_dir/grt.odb
 source flow/floorplan_rules.tcl
-set_propagated_clock [all_clocks]
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_R}]
-
-# Keep signals on M2 to M7 and clocks on M4 to M7
 set signal_range [join $signal_layers -]
 set_routing_layers -signal $signal_range -clock M4-M7
-set_global_routing_layer_adjustment $signal_range 0.25
-
-# Report worst setup and hold at both corners
-proc report_slack {stage} {
-  set setup [sta::worst_slack_cmd max]
-  set total [sta::total_negative_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  puts [format "route: %s: setup wns %.1f ps, tns %.1f ps, worst hold %.1f ps" \
-    $stage [sta::time_sta_ui $setup] [sta::time_sta_ui $total] [sta::time_sta_ui $hold]]
-  return [list [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
-}
-
-# Route globally and count the overflow
-# The router's final congestion table ends in a Total row whose last
-# column is the overflow, which is read back from the log.
-set stage_start [clock seconds]
-utl::teeStringBegin
-global_route \
-  -congestion_iterations 50 \
-  -congestion_report_file $flow_dir/route_congestion.rpt \
-  -allow_congestion \
-  -verbose
-set router_log [utl::teeStringEnd]
-puts "route: global route took [expr {[clock seconds] - $stage_start}] s"
-set overflow ""
-foreach line [split $router_log "\n"] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s+/\s+\d+\s+/\s+(\d+)} $line -> total]} {
-    set overflow $total
-  }
-}
-if {$overflow eq ""} {
-  error "route: no congestion table in the global router's log, so the overflow cannot be judged"
-}
-puts "route: global route overflow $overflow"
-
-# Stop on overflow
-# Detailed routing on an overflowing global route takes hours and ends in
-# shorts, so the database is kept for the congestion map and the run stops.
-if {$overflow > 0} {
-  write_db $flow_dir/grt_failed.odb
-  error "route: global route overflows by $overflow, see $flow_dir/route_congestion.rpt"
-}
-
-# Repair on global-route parasitics
-# Setup is repaired only when it misses by less than 100 ps. A larger miss
-# is logic depth, which the resizer does not recover at this stage in any
-# useful time, and the judgement below stops the run on it.
-estimate_parasitics -global_routing
-lassign [report_slack "global route"] setup hold
-set stage_start [clock seconds]
-repair_design
-if {$setup > -100.0} {
-  repair_timing -setup -setup_margin 0 -skip_last_gasp
-}
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/route_congestion_repair.rpt
-puts "route: repair took [expr {[clock seconds] - $stage_start}] s"
-estimate_parasitics -global_routing
-lassign [report_slack "after repair"] setup hold
-
-# Repair antennas
-# ASAP7's technology LEF has no antenna rules and its library no diode, so
-# the router warns (GRT-0246) and the repair finds nothing to do.
-repair_antennas -iterations 3
-check_placement
-global_connect
-write_db $flow_dir/grt.odb
 
 # Judge timing before detailed routing
 # Detailed routing takes hours at this size and gains only some 20 to 40 ps,
 # so it starts only when setup is within 30 ps of met. ROUTE_ANYWAY=1 routes
 # a database that misses, to bring up the later stages.
+set slack_file [open $flow_dir/grt_slack.txt r]
+set slack_text [read $slack_file]
+close $slack_file
+if {![regexp {setup (-?[\d.]+)} $slack_text -> setup]} {
+  error "route: no setup figure in $flow_dir/grt_slack.txt"
+}
 set setup_limit -30.0
 set route_anyway [expr {[info exists ::env(ROUTE_ANYWAY)] && $::env(ROUTE_ANYWAY)}]
 if {$setup < $setup_limit && !$route_anyway} {

@@ -2,23 +2,38 @@
 
 BACKEND_THREADS := 6
 BACKEND_OPENROAD := openroad -exit -no_splash -threads $(BACKEND_THREADS)
+# The detailed router's memory grows with its threads: 231,036 cells at six
+# threads, in the same process as global routing, ran out of 48 GB (run
+# route-03), so it runs alone at four.
+ROUTE_THREADS := 4
+ROUTE_OPENROAD := openroad -exit -no_splash -threads $(ROUTE_THREADS)
 PYTHON_EXE ?= python3
 ROUTE_ANYWAY ?= 0
 BACKEND_ENV := $(FLOW_ENV) PYTHON_EXE=$(PYTHON_EXE)
 
-.PHONY: route eco gds clock-report cell-report
+.PHONY: grt route eco gds clock-report cell-report
+grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 gds: $(FLOW_DIR)/final.gds
 
-# Global and detailed routing
-ROUTE_INPUTS := flow/route.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc
+# Global routing and repair on its parasitics
+GRT_INPUTS := flow/grt.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc
 
-$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/cts.odb $(ROUTE_INPUTS),ROUTE_ANYWAY=$(ROUTE_ANYWAY))
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/cts.odb $(GRT_INPUTS))
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
+	$(call run_stage,grt,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/grt.tcl)
+
+# Detailed routing, in a process of its own
+ROUTE_INPUTS := flow/route.tcl flow/floorplan_rules.tcl
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb FORCE
+	$(call stamp,$(FLOW_DIR)/grt.odb $(FLOW_DIR)/grt_slack.txt $(ROUTE_INPUTS),ROUTE_ANYWAY=$(ROUTE_ANYWAY))
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
-	$(call run_stage,route,$(BACKEND_ENV) ROUTE_ANYWAY=$(ROUTE_ANYWAY) $(BACKEND_OPENROAD) flow/route.tcl)
+	$(call run_stage,route,$(BACKEND_ENV) ROUTE_ANYWAY=$(ROUTE_ANYWAY) $(ROUTE_OPENROAD) flow/route.tcl)
 
 # Timing ECO on the routed database, which passes a clean one through
 ECO_INPUTS := flow/eco.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc
