@@ -98,8 +98,12 @@ Floorplan
 
 The die is a rectangle 1.5 times as tall as it is wide, sized so that macros and standard cells
 fill 52% of the core. With the 15,105 um2 of macros and 9,000 to 10,000 um2 of standard cells
-after scan and repair, that is about 180 x 270 um. The final outline follows the measured
-netlist and is recorded in the runs table.
+after scan and repair, that was first estimated at about 180 x 270 um. The outline is now set
+from the frozen netlist (see RTL freeze below): its 37,711 um2 of macros and cells at synthesis
+give a die of 223.560 x 335.340 um (74,969 um2) and a core of 72,573 um2 inside a margin of
+2.16 um, at 52% utilization (floorplan stage of run route-04). Placement repair, the clock trees and
+hold buffers add to the cells afterwards, so the routed utilization is higher and is reported by
+the sign-off run.
 
 * West strip: the RX and XOFF pins. The nine FIFO macros stand in two columns near the middle of
   the west edge, pins facing east, so that the write side and the read side both meet the logic
@@ -160,3 +164,11 @@ Units
    units/scheduler
    units/buffer
    units/periphery
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5750f94, whose RTL files are those of commit af17e08. From there on an
+RTL change needs a reason from a report, a review row or a failing test, and is recorded with it in
+``runs/``. Coverage runs in CI with the bench and the mutants (``make test``). The netlist of this
+commit is the one that the first routed run (route-04) takes to GDS.

@@ -1,6 +1,6 @@
 # Sign-off and the project's own checks
 
-OWN_CHECKS := xstate scan-shift power-ratio
+OWN_CHECKS := xstate scan-shift power-ratio clock-report cell-report
 
 .PHONY: signoff own-checks xstate
 
@@ -14,9 +14,15 @@ xstate:
 own-checks: $(OWN_CHECKS)
 
 # Build to GDS, then the sign-off run and the own checks
+# Every check runs even when an earlier one fails, so that one run lists
+# every miss, and the target fails at the end if any did.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) own-checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check REPORT_STAGE=final || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 .PHONY: picture
 

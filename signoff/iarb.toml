@@ -1,5 +1,6 @@
 include = "signoff/iarb.limits.toml"
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/flow/synth.v"

@@ -46,6 +46,14 @@ reassembly green, link RAMs olive, issue engine blue, FIFO orange, unnamed logic
 
 Open items with their figures stand in `signoff/pending`, and the runs behind every figure in `runs/`.
 
+## RTL freeze
+
+The RTL is frozen at commit 5750f94, whose RTL files are those of commit af17e08. From there on an RTL change
+needs a reason from a report, a review row or a failing test, and coverage runs in CI with the bench and the
+mutants. At 52% utilization the frozen netlist (165,940 cells, 37,711 um2 of macros and cells after synthesis)
+gives a die of 223.560 x 335.340 um, 1.5 times as tall as wide, with die_area_um2 = 74,969 (floorplan stage of
+run route-04).
+
 ## Use
 
 | Command | What it does |
