@@ -1943,6 +1943,75 @@ module iarb_tb;
   // Weighted shares, ties and a long idle channel
   bit low_weight_running = 1'b0;
 
+  // Grant order on unequal tags, from the tags that reset leaves
+  // Channel 254 at inverse weight 255 moves last_tag to 32,640 (0x7f80), and the sweep takes every idle
+  // tag there. One 8-line packet at inverse weight 2t then adds t (0 to 127) on each of channels 0 to
+  // 252, so the tags differ in bits 0 to 6 and share bits 7 to 14 at 1.
+  task automatic tag_order_checks();
+    localparam int BLOCKER = 253;
+    localparam int MOVER = 254;
+    logic [63:0] commands[$];
+    int offset[CHANNELS];
+    int channels[$];
+    int base;
+    int start;
+
+    note("tag order: offsets written as inverse weights, channel 254 at 255");
+    for (int chan = 0; chan < BLOCKER; chan++) begin
+      offset[chan] = (43 * chan) % 128;
+      commands.push_back(command(OP_WRITE, INV_WEIGHT_BASE + chan, 2 * offset[chan]));
+    end
+    commands.push_back(command(OP_WRITE, INV_WEIGHT_BASE + BLOCKER, 0));
+    commands.push_back(command(OP_WRITE, INV_WEIGHT_BASE + MOVER, 255));
+    config_access(commands);
+
+    // Grants of 14 packets of 144 lines and one of 32 lines leave last_tag at the base for the next one.
+    // The last packet moves channel 254 well past every tag of the checks.
+    base = 14 * tag_increment(MAX_PACKET_LINES, 255) + tag_increment(32, 255);
+    note($sformatf("tag order: channel 254 alone moves last_tag to %0d", base));
+    for (int count = 0; count < 14; count++) begin
+      queue_packet(MOVER, MAX_PACKET_BYTES - count);
+    end
+    queue_packet(MOVER, 32 * LINE_BYTES);
+    queue_packet(MOVER, MAX_PACKET_BYTES);
+    wait_drained();
+
+    note("tag order: one 8-line packet on each of channels 0 to 252");
+    max_open = 8;
+    for (int chan = 0; chan < BLOCKER; chan++) begin
+      queue_packet(chan, 8 * LINE_BYTES - chan % 50);
+    end
+    wait_drained();
+    max_open = CHANNELS;
+
+    note("tag order: one packet on each of channels 0 to 252 must leave by tag, then channel");
+    fill_grant_window(BLOCKER, 60);
+    for (int chan = 0; chan < BLOCKER; chan++) begin
+      channels.push_back(chan);
+    end
+    channels.shuffle();
+    foreach (channels[index]) begin
+      queue_packet(channels[index], 1 + (channels[index] * 7) % LINE_BYTES);
+    end
+    wait_sent();
+    core_cycles(200);
+    start = delivered_order.size();
+    ready_mode = READY_HIGH;
+    wait_drained();
+    channels.sort() with (offset[item] * CHANNELS + item);
+    check_order(start, BLOCKER, channels, $sformatf("tags %0d plus 0 to 127", base));
+
+    // Move last_tag past every tag, so that the sweep makes all idle tags equal again
+    note("tag order: inverse weights back to 16, tags made equal");
+    queue_packet(MOVER, 1);
+    wait_drained();
+    commands.delete();
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      commands.push_back(command(OP_WRITE, INV_WEIGHT_BASE + chan, DEFAULT_INV_WEIGHT));
+    end
+    config_access(commands);
+  endtask
+
   task automatic run_weights();
     int start;
     int positions[$];
@@ -1955,6 +2024,7 @@ module iarb_tb;
     int low_lines;
     int heavy_seen;
     traffic_defaults();
+    tag_order_checks();
 
     note("ties go to the lowest channel");
     ready_mode = READY_LOW;
