@@ -1739,6 +1739,21 @@ module iarb_tb;
     queue_packet(27, 6 * LINE_BYTES - 1, 5);
     wait_drained();
 
+    // Each such burst closes two packets, so bursts on different channels in a row meet with two
+    // packets already waiting to enqueue
+    note("SOP with EOP on open packets of two and of three channels in consecutive bursts");
+    pick_mode = PICK_ROUND_ROBIN;
+    for (int round = 0; round < 6; round++) begin
+      for (int chan = 50; chan < 52 + round % 2; chan++) begin
+        queue_packet(chan, LINE_BYTES, -1, -1, 1'b1, 1'b0);
+        queue_packet(chan, 1 + 9 * round + chan % 8);
+      end
+      wait_sent();
+      rx_cycles(8);
+    end
+    pick_mode = PICK_RANDOM;
+    wait_drained();
+
     note("the same cases interleaved under random npu_ready");
     ready_mode = READY_RANDOM;
     ready_percent = 60;
