@@ -1205,8 +1205,10 @@ module iarb_tb;
     outputs_checked = 1'b1;
   endtask
 
-  task automatic assert_reset(bit core, bit rx, access_t access);
-    wait_quiet_time();
+  task automatic assert_reset(bit core, bit rx, access_t access, bit quiet = 1'b1);
+    if (quiet) begin
+      wait_quiet_time();
+    end
     accepting = 1'b0;
     reset_rx_cycle = rx_cycle;
     core_reset_cycle = core_cycle;
@@ -1806,6 +1808,52 @@ module iarb_tb;
     first_access = ACCESS_NONE;
   endtask
 
+  function automatic longint core_edge_after(longint time_ps);
+    longint first_ps;
+    first_ps = core_period_ps / 2;
+    return first_ps + ((time_ps - first_ps) / core_period_ps + 1) * core_period_ps;
+  endfunction
+
+  // Assert an rx reset a few ps before a core edge that follows an rx edge by less than the 65 ps
+  // between the two periods. The burst taken at that rx edge is written at the next one and reaches
+  // the core synchronizer only at its third edge, the latest of any phase. The bus is idle before it,
+  // so that no earlier word keeps the FIFO busy meanwhile.
+  task automatic rx_reset_before_core_edge();
+    longint rx_next_ps;
+    longint lead_ps;
+    bit found;
+    gen_enabled = 1'b0;
+    wait_sent();
+    core_cycles(100);
+    note("rx reset just before a core edge, with a burst of an open packet of channel 0 in the port register");
+    queue_packet(0, 4 * LINE_BYTES, -1, -1, 1'b1, 1'b0);
+    wait_sent();
+    rx_cycles(4);
+
+    // Find the rx edge whose next core edge follows within 12 to 54 ps
+    found = 1'b0;
+    lead_ps = 0;
+    for (int cycle = 0; cycle < 2000 && !found; cycle++) begin
+      @(posedge rx_clk);
+      rx_next_ps = $time + RX_PERIOD_PS;
+      lead_ps = core_edge_after(rx_next_ps) - rx_next_ps;
+      found = lead_ps >= 12 && lead_ps <= 54;
+    end
+    if (!found) begin
+      fail("no rx edge found with a core edge 12 to 54 ps after it");
+      return;
+    end
+
+    // Send one more burst of the packet at that edge, then assert the reset halfway to the core edge
+    queue_burst(0, 1'b0, 1'b0, 0, 1'b0);
+    @(posedge rx_clk);
+    #(lead_ps / 2);
+    assert_reset(1'b0, 1'b1, ACCESS_NONE, 1'b0);
+    release_reset();
+    wait_accepting();
+    gen_enabled = 1'b1;
+  endtask
+
   task automatic run_resets();
     traffic_defaults();
     bubble_check = 1'b0;
@@ -1826,6 +1874,7 @@ module iarb_tb;
     note("rx reset alone, then a configuration packet");
     reset_with_access(1'b0, ACCESS_CONFIG);
     core_cycles(1200);
+    rx_reset_before_core_edge();
 
     // Count the packets that the rx resets discarded before a core reset clears the counters
     audit("rx resets");
