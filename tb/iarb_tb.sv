@@ -2041,7 +2041,8 @@ module iarb_tb;
   // Grant order on unequal tags, from the tags that reset leaves
   // Channel 254 at inverse weight 255 moves last_tag to 32,640 (0x7f80), and the sweep takes every idle
   // tag there. One 8-line packet at inverse weight 2t then adds t (0 to 127) on each of channels 0 to
-  // 252, so the tags differ in bits 0 to 6 and share bits 7 to 14 at 1.
+  // 252, so the tags differ in bits 0 to 6 and share bits 7 to 14 at 1. A second round from a higher
+  // base takes 127 - t, so that every pair of channels meets in both orders.
   task automatic tag_order_checks();
     localparam int BLOCKER = 253;
     localparam int MOVER = 254;
@@ -2061,7 +2062,7 @@ module iarb_tb;
     config_access(commands);
 
     // Grants of 14 packets of 144 lines and one of 32 lines leave last_tag at the base for the next one.
-    // The last packet moves channel 254 well past every tag of the checks.
+    // The last packet moves channel 254 well past every tag of the round.
     base = 14 * tag_increment(MAX_PACKET_LINES, 255) + tag_increment(32, 255);
     note($sformatf("tag order: channel 254 alone moves last_tag to %0d", base));
     for (int count = 0; count < 14; count++) begin
@@ -2071,35 +2072,53 @@ module iarb_tb;
     queue_packet(MOVER, MAX_PACKET_BYTES);
     wait_drained();
 
-    note("tag order: one 8-line packet on each of channels 0 to 252");
-    max_open = 8;
-    for (int chan = 0; chan < BLOCKER; chan++) begin
-      queue_packet(chan, 8 * LINE_BYTES - chan % 50);
-    end
-    wait_drained();
-    max_open = CHANNELS;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        note("tag order: offsets reversed");
+        commands.delete();
+        for (int chan = 0; chan < BLOCKER; chan++) begin
+          offset[chan] = 127 - offset[chan];
+          commands.push_back(command(OP_WRITE, INV_WEIGHT_BASE + chan, 2 * offset[chan]));
+        end
+        config_access(commands);
+      end
 
-    note("tag order: one packet on each of channels 0 to 252 must leave by tag, then channel");
-    fill_grant_window(BLOCKER, 60);
-    for (int chan = 0; chan < BLOCKER; chan++) begin
-      channels.push_back(chan);
-    end
-    channels.shuffle();
-    foreach (channels[index]) begin
-      queue_packet(channels[index], 1 + (channels[index] * 7) % LINE_BYTES);
-    end
-    wait_sent();
-    core_cycles(200);
-    start = delivered_order.size();
-    ready_mode = READY_HIGH;
-    wait_drained();
-    channels.sort() with (offset[item] * CHANNELS + item);
-    check_order(start, BLOCKER, channels, $sformatf("tags %0d plus 0 to 127", base));
+      note("tag order: one 8-line packet on each of channels 0 to 252");
+      max_open = 8;
+      for (int chan = 0; chan < BLOCKER; chan++) begin
+        queue_packet(chan, 8 * LINE_BYTES - chan % 50);
+      end
+      wait_drained();
+      max_open = CHANNELS;
 
-    // Move last_tag past every tag, so that the sweep makes all idle tags equal again
-    note("tag order: inverse weights back to 16, tags made equal");
-    queue_packet(MOVER, 1);
-    wait_drained();
+      note("tag order: one packet on each of channels 0 to 252 must leave by tag, then channel");
+      fill_grant_window(BLOCKER, 60);
+      channels.delete();
+      for (int chan = 0; chan < BLOCKER; chan++) begin
+        channels.push_back(chan);
+      end
+      channels.shuffle();
+      foreach (channels[index]) begin
+        queue_packet(channels[index], 1 + (channels[index] * 7 + round) % LINE_BYTES);
+      end
+      wait_sent();
+      core_cycles(200);
+      start = delivered_order.size();
+      ready_mode = READY_HIGH;
+      wait_drained();
+      channels.sort() with (offset[item] * CHANNELS + item);
+      check_order(start, BLOCKER, channels, $sformatf("tags %0d plus 0 to 127", base));
+
+      // Move last_tag past every tag, so that the sweep makes all idle tags equal again. Channel 254
+      // is granted at its tag after the last round plus one increment of 144 lines.
+      note("tag order: tags made equal");
+      queue_packet(MOVER, MAX_PACKET_BYTES);
+      queue_packet(MOVER, 1);
+      wait_drained();
+      base += 2 * tag_increment(MAX_PACKET_LINES, 255);
+    end
+
+    note("tag order: inverse weights back to 16");
     commands.delete();
     for (int chan = 0; chan < CHANNELS; chan++) begin
       commands.push_back(command(OP_WRITE, INV_WEIGHT_BASE + chan, DEFAULT_INV_WEIGHT));
