@@ -1478,31 +1478,33 @@ module iarb_tb;
     audit("single_channel");
   endtask
 
-  // One channel in each group and quad: packets back to back as they arrive, then a backlog that must
-  // leave at one packet per cycle
+  // One channel in each quad of every group: packets back to back as they arrive, then a backlog that
+  // must leave at one packet per cycle
   task automatic group_channels();
     int chan;
     traffic_defaults();
     for (int group = 0; group < 16; group++) begin
-      chan = 16 * group + 4 * (group % 4) + (group / 4 + 1) % 4;
-      note($sformatf("channel %0d alone: 24 single-line packets back to back, then 40 held and released", chan));
-      ready_mode = READY_HIGH;
-      for (int count = 0; count < 24; count++) begin
-        queue_packet(chan, 1 + (count * 5 + group) % LINE_BYTES);
-      end
-      wait_sent();
-      ready_mode = READY_LOW;
-      for (int count = 0; count < 40; count++) begin
-        queue_packet(chan, 1 + (count * 3 + group) % LINE_BYTES);
-      end
-      wait_sent();
-      core_cycles(60);
-      ready_mode = READY_HIGH;
-      for (int cycle = 0; cycle < 400 && outstanding_firm > 0; cycle++) begin
-        @(posedge clk_core);
-      end
-      if (outstanding_firm > 0) begin
-        fail($sformatf("%0d packets of channel %0d never left", outstanding_firm, chan));
+      for (int quad = 0; quad < 4; quad++) begin
+        chan = 16 * group + 4 * quad + (group + quad) % 4;
+        note($sformatf("channel %0d alone: 16 single-line packets back to back, then 24 held and released", chan));
+        ready_mode = READY_HIGH;
+        for (int count = 0; count < 16; count++) begin
+          queue_packet(chan, 1 + (count * 5 + group) % LINE_BYTES);
+        end
+        wait_sent();
+        ready_mode = READY_LOW;
+        for (int count = 0; count < 24; count++) begin
+          queue_packet(chan, 1 + (count * 3 + quad) % LINE_BYTES);
+        end
+        wait_sent();
+        core_cycles(60);
+        ready_mode = READY_HIGH;
+        for (int cycle = 0; cycle < 400 && outstanding_firm > 0; cycle++) begin
+          @(posedge clk_core);
+        end
+        if (outstanding_firm > 0) begin
+          fail($sformatf("%0d packets of channel %0d never left", outstanding_firm, chan));
+        end
       end
     end
   endtask
