@@ -11,7 +11,8 @@ Four additions to the bench followed, one commit each, and the same command on c
 
    signoff run signoff/iarb.toml --only bench,goals -j 4 --out build/bench
 
-The eleven runs took 12.3 s of wall time together there.
+The eleven runs took 12.3 s of wall time together there. Two later commits widened two of the new
+checks, and the bench and mutant runs were repeated on the last of them (see Later commits).
 
 What the tools said
 -------------------
@@ -117,6 +118,24 @@ was seen to fail on a copy of the bench that writes the offsets (47 x channel) m
 but expects (43 x channel) mod 128, on the RTL as committed::
 
    BENCH FAIL weights: tags 32640 plus 0 to 127: packet 2 came from channel 79, expected channel 3
+
+Later commits
+-------------
+
+Commit 0fe64f4 repeats the tag order check from a base of 37,230 with each offset t replaced by
+127 - t, so that every pair of channels meets in both orders. Commit 3256bdf takes a lone channel
+through every quad of every group (64 channels, 16 packets back to back and 24 held) instead of one
+quad per group. On 3256bdf the bench run passes with 15.4 s of wall time for the eleven runs, and
+mutants 0, 28, 17, 105 and 109 were caught again when run directly. The second round of the order
+check was seen to fail on a copy of the bench that writes (47 x channel) mod 128 in that round::
+
+   BENCH FAIL weights: tags 37230 plus 0 to 127: packet 0 came from channel 0, expected channel 125
+
+The mutant check on 3256bdf (``--out build/mutants-04``) gives the same result::
+
+   PASS  mutants      2 of 2 items passed, 616 s
+   all       96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control   90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
 Remaining survivors
 -------------------
