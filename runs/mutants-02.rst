@@ -64,11 +64,11 @@ and channel. Under either mutant the all-pairs ranks of the group disagree, the 
 channel, and its packets stop.
 
 Mutants 17, 105 and 109 clear a group's best_multiple flag (group 7, the register of group 13, and
-group 8 when its best is in quad 0). The flag lets a lone channel with several packets be granted
-on every cycle, so without it the channel is granted every other cycle and the NPU bus shows gaps.
-Only channel 77 of group 4 was backlogged alone with single-line packets. The single_channel run now takes one channel in each
-group, at every quad position across the groups, through 24 back-to-back single-line packets and
-then 40 held and released, under the every-cycle word check.
+group 8 when its best is in quad 0). The flag lets a lone channel with several packets be granted on
+every cycle, so without it the channel is granted every other cycle and the NPU bus shows gaps. Only
+channel 77 of group 4 was backlogged alone with single-line packets. The single_channel run now
+takes one channel in each group, at every quad position across the groups, through 24 back-to-back
+single-line packets and then 40 held and released, under the every-cycle word check.
 
 Mutant 12 compares slot 2 of the enqueue queue with kept + 1 as if it were slot 3. When two entries
 are pushed with one already waiting, the second is not written and an old entry is enqueued in its
@@ -140,12 +140,13 @@ The mutant check on 3256bdf (``--out build/mutants-04``) gives the same result::
 Remaining survivors
 -------------------
 
-Mutant 1 compares slot 11 of link RAM 1's late-write queue with the wrong line. Slot 11 takes a write
-only when the eleven slots below it are full, so the queue must reach 12 writes, three above the
-drain level of 9 from which the drain takes the port from the readers. A copy of the bench that read the queues' counts saw at most 8 writes in
-RAM 0's queue and 7 in RAM 1's over all eleven runs, and slot 11 never valid. Reaching 12 needs reads
-to hold back two posts a cycle in one RAM for several cycles, which no run makes. The mutant is not
-equivalent, but no short run reaches the state in which it acts.
+Mutant 1 compares slot 11 of link RAM 1's late-write queue with the wrong line. Slot 11 takes a
+write only when the eleven slots below it are full, so the queue must reach 12 writes, three above
+the drain level of 9 from which the drain takes the port from the readers. A copy of the bench that
+read the queues' counts saw at most 8 writes in RAM 0's queue and 7 in RAM 1's over all eleven runs,
+and slot 11 never valid. Reaching 12 needs reads to hold back two posts a cycle in one RAM for
+several cycles, which no run makes. The mutant is not equivalent, but no short run reaches the state
+in which it acts.
 
 Mutants 94 and 106 change only the link RAM of a line: the alternating RAM of a packet's last line,
 and the RAM of the first line after an SOP on an open packet. The line buffer, the link entries and
