@@ -1205,8 +1205,10 @@ module iarb_tb;
     outputs_checked = 1'b1;
   endtask
 
-  task automatic assert_reset(bit core, bit rx, access_t access);
-    wait_quiet_time();
+  task automatic assert_reset(bit core, bit rx, access_t access, bit quiet = 1'b1);
+    if (quiet) begin
+      wait_quiet_time();
+    end
     accepting = 1'b0;
     reset_rx_cycle = rx_cycle;
     core_reset_cycle = core_cycle;
@@ -1471,7 +1473,40 @@ module iarb_tb;
     ready_mode = READY_HIGH;
     npu_measure(1000);
     expect_rate("single_channel_packets_per_kcycle", npu_window_sops, npu_window_excused, npu_window_cycles);
+    wait_drained();
+    group_channels();
     audit("single_channel");
+  endtask
+
+  // One channel in each quad of every group: packets back to back as they arrive, then a backlog that
+  // must leave at one packet per cycle
+  task automatic group_channels();
+    int chan;
+    traffic_defaults();
+    for (int group = 0; group < 16; group++) begin
+      for (int quad = 0; quad < 4; quad++) begin
+        chan = 16 * group + 4 * quad + (group + quad) % 4;
+        note($sformatf("channel %0d alone: 16 single-line packets back to back, then 24 held and released", chan));
+        ready_mode = READY_HIGH;
+        for (int count = 0; count < 16; count++) begin
+          queue_packet(chan, 1 + (count * 5 + group) % LINE_BYTES);
+        end
+        wait_sent();
+        ready_mode = READY_LOW;
+        for (int count = 0; count < 24; count++) begin
+          queue_packet(chan, 1 + (count * 3 + quad) % LINE_BYTES);
+        end
+        wait_sent();
+        core_cycles(60);
+        ready_mode = READY_HIGH;
+        for (int cycle = 0; cycle < 400 && outstanding_firm > 0; cycle++) begin
+          @(posedge clk_core);
+        end
+        if (outstanding_firm > 0) begin
+          fail($sformatf("%0d packets of channel %0d never left", outstanding_firm, chan));
+        end
+      end
+    end
   endtask
 
   // Many channels interleaved during long chain walks
@@ -1708,6 +1743,21 @@ module iarb_tb;
     queue_packet(27, 6 * LINE_BYTES - 1, 5);
     wait_drained();
 
+    // Each such burst closes two packets, so bursts on different channels in a row meet with two
+    // packets already waiting to enqueue
+    note("SOP with EOP on open packets of two and of three channels in consecutive bursts");
+    pick_mode = PICK_ROUND_ROBIN;
+    for (int round = 0; round < 6; round++) begin
+      for (int chan = 50; chan < 52 + round % 2; chan++) begin
+        queue_packet(chan, LINE_BYTES, -1, -1, 1'b1, 1'b0);
+        queue_packet(chan, 1 + 9 * round + chan % 8);
+      end
+      wait_sent();
+      rx_cycles(8);
+    end
+    pick_mode = PICK_RANDOM;
+    wait_drained();
+
     note("the same cases interleaved under random npu_ready");
     ready_mode = READY_RANDOM;
     ready_percent = 60;
@@ -1760,6 +1810,52 @@ module iarb_tb;
     first_access = ACCESS_NONE;
   endtask
 
+  function automatic longint core_edge_after(longint time_ps);
+    longint first_ps;
+    first_ps = core_period_ps / 2;
+    return first_ps + ((time_ps - first_ps) / core_period_ps + 1) * core_period_ps;
+  endfunction
+
+  // Assert an rx reset a few ps before a core edge that follows an rx edge by less than the 65 ps
+  // between the two periods. The burst taken at that rx edge is written at the next one and reaches
+  // the core synchronizer only at its third edge, the latest of any phase. The bus is idle before it,
+  // so that no earlier word keeps the FIFO busy meanwhile.
+  task automatic rx_reset_before_core_edge();
+    longint rx_next_ps;
+    longint lead_ps;
+    bit found;
+    gen_enabled = 1'b0;
+    wait_sent();
+    core_cycles(100);
+    note("rx reset just before a core edge, with a burst of an open packet of channel 0 in the port register");
+    queue_packet(0, 4 * LINE_BYTES, -1, -1, 1'b1, 1'b0);
+    wait_sent();
+    rx_cycles(4);
+
+    // Find the rx edge whose next core edge follows within 12 to 54 ps
+    found = 1'b0;
+    lead_ps = 0;
+    for (int cycle = 0; cycle < 2000 && !found; cycle++) begin
+      @(posedge rx_clk);
+      rx_next_ps = $time + RX_PERIOD_PS;
+      lead_ps = core_edge_after(rx_next_ps) - rx_next_ps;
+      found = lead_ps >= 12 && lead_ps <= 54;
+    end
+    if (!found) begin
+      fail("no rx edge found with a core edge 12 to 54 ps after it");
+      return;
+    end
+
+    // Send one more burst of the packet at that edge, then assert the reset halfway to the core edge
+    queue_burst(0, 1'b0, 1'b0, 0, 1'b0);
+    @(posedge rx_clk);
+    #(lead_ps / 2);
+    assert_reset(1'b0, 1'b1, ACCESS_NONE, 1'b0);
+    release_reset();
+    wait_accepting();
+    gen_enabled = 1'b1;
+  endtask
+
   task automatic run_resets();
     traffic_defaults();
     bubble_check = 1'b0;
@@ -1780,6 +1876,7 @@ module iarb_tb;
     note("rx reset alone, then a configuration packet");
     reset_with_access(1'b0, ACCESS_CONFIG);
     core_cycles(1200);
+    rx_reset_before_core_edge();
 
     // Count the packets that the rx resets discarded before a core reset clears the counters
     audit("rx resets");
@@ -1943,6 +2040,94 @@ module iarb_tb;
   // Weighted shares, ties and a long idle channel
   bit low_weight_running = 1'b0;
 
+  // Grant order on unequal tags, from the tags that reset leaves
+  // Channel 254 at inverse weight 255 moves last_tag to 32,640 (0x7f80), and the sweep takes every idle
+  // tag there. One 8-line packet at inverse weight 2t then adds t (0 to 127) on each of channels 0 to
+  // 252, so the tags differ in bits 0 to 6 and share bits 7 to 14 at 1. A second round from a higher
+  // base takes 127 - t, so that every pair of channels meets in both orders.
+  task automatic tag_order_checks();
+    localparam int BLOCKER = 253;
+    localparam int MOVER = 254;
+    logic [63:0] commands[$];
+    int offset[CHANNELS];
+    int channels[$];
+    int base;
+    int start;
+
+    note("tag order: offsets written as inverse weights, channel 254 at 255");
+    for (int chan = 0; chan < BLOCKER; chan++) begin
+      offset[chan] = (43 * chan) % 128;
+      commands.push_back(command(OP_WRITE, INV_WEIGHT_BASE + chan, 2 * offset[chan]));
+    end
+    commands.push_back(command(OP_WRITE, INV_WEIGHT_BASE + BLOCKER, 0));
+    commands.push_back(command(OP_WRITE, INV_WEIGHT_BASE + MOVER, 255));
+    config_access(commands);
+
+    // Grants of 14 packets of 144 lines and one of 32 lines leave last_tag at the base for the next one.
+    // The last packet moves channel 254 well past every tag of the round.
+    base = 14 * tag_increment(MAX_PACKET_LINES, 255) + tag_increment(32, 255);
+    note($sformatf("tag order: channel 254 alone moves last_tag to %0d", base));
+    for (int count = 0; count < 14; count++) begin
+      queue_packet(MOVER, MAX_PACKET_BYTES - count);
+    end
+    queue_packet(MOVER, 32 * LINE_BYTES);
+    queue_packet(MOVER, MAX_PACKET_BYTES);
+    wait_drained();
+
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        note("tag order: offsets reversed");
+        commands.delete();
+        for (int chan = 0; chan < BLOCKER; chan++) begin
+          offset[chan] = 127 - offset[chan];
+          commands.push_back(command(OP_WRITE, INV_WEIGHT_BASE + chan, 2 * offset[chan]));
+        end
+        config_access(commands);
+      end
+
+      note("tag order: one 8-line packet on each of channels 0 to 252");
+      max_open = 8;
+      for (int chan = 0; chan < BLOCKER; chan++) begin
+        queue_packet(chan, 8 * LINE_BYTES - chan % 50);
+      end
+      wait_drained();
+      max_open = CHANNELS;
+
+      note("tag order: one packet on each of channels 0 to 252 must leave by tag, then channel");
+      fill_grant_window(BLOCKER, 60);
+      channels.delete();
+      for (int chan = 0; chan < BLOCKER; chan++) begin
+        channels.push_back(chan);
+      end
+      channels.shuffle();
+      foreach (channels[index]) begin
+        queue_packet(channels[index], 1 + (channels[index] * 7 + round) % LINE_BYTES);
+      end
+      wait_sent();
+      core_cycles(200);
+      start = delivered_order.size();
+      ready_mode = READY_HIGH;
+      wait_drained();
+      channels.sort() with (offset[item] * CHANNELS + item);
+      check_order(start, BLOCKER, channels, $sformatf("tags %0d plus 0 to 127", base));
+
+      // Move last_tag past every tag, so that the sweep makes all idle tags equal again. Channel 254
+      // is granted at its tag after the last round plus one increment of 144 lines.
+      note("tag order: tags made equal");
+      queue_packet(MOVER, MAX_PACKET_BYTES);
+      queue_packet(MOVER, 1);
+      wait_drained();
+      base += 2 * tag_increment(MAX_PACKET_LINES, 255);
+    end
+
+    note("tag order: inverse weights back to 16");
+    commands.delete();
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      commands.push_back(command(OP_WRITE, INV_WEIGHT_BASE + chan, DEFAULT_INV_WEIGHT));
+    end
+    config_access(commands);
+  endtask
+
   task automatic run_weights();
     int start;
     int positions[$];
@@ -1955,6 +2140,7 @@ module iarb_tb;
     int low_lines;
     int heavy_seen;
     traffic_defaults();
+    tag_order_checks();
 
     note("ties go to the lowest channel");
     ready_mode = READY_LOW;
