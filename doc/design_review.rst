@@ -6,6 +6,7 @@ plan. Each row below is a fault that they showed with a concrete case, the fix t
 took, and the bench run, assertion or flow run that covers it. Rows S1 to S6 come from a second
 reading of the plan against the requirements. Rows P1 to P4 were found while the design was
 built, and got the same treatment because each changed the architecture or one of its rules.
+Rows P5 and P6 came from the bench and the first routed flow run.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +185,19 @@ built, and got the same treatment because each changed the architecture or one o
      - None yet. The plan's rule that chains never cross a domain is kept, and the balance miss
        is listed as open.
      - floorplan and scan rule check (scan_balance)
+   * - P5
+     - Four bursts in a row that each carry SOP with EOP on a channel whose packet is still open
+       fill the enqueue queue, and the one-burst packet of the fourth is dropped. The interface
+       specification does not describe this drop.
+     - moderate
+     - None yet. The drop is listed as open until the specification either allows it or the
+       queue is deepened.
+     - no bench run covers it yet
+   * - P6
+     - The clock stage hung three FIFO macros' write clocks on the clock mux's own net. Its
+       136 fF gave a 631 ps slew and put 682 ps into the root buffer of rx_clk, so every rx_clk
+       register saw its clock about 600 ps late (run route-04).
+     - moderate
+     - Macro clock pins are hung only on nets that a tree buffer drives. The routed run of the
+       frozen netlist predates the fix, which takes effect from the next clock-tree run.
+     - clock report (insertion_delay), run clock-02

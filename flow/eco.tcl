@@ -34,7 +34,10 @@ proc report_slack {stage} {
 lassign [report_slack "routed"] setup hold
 if {$setup >= 0.0 && $hold >= 0.0} {
   puts "eco: nothing to repair"
-  write_db $flow_dir/eco.odb
+  write_db $flow_dir/eco_placed.odb
+  set count_file [open $flow_dir/eco_nets.txt w]
+  puts $count_file 0
+  close $count_file
   exit
 }
 
@@ -95,13 +98,10 @@ dict for {name net} $nets {
 puts "eco: rerouting [dict size $nets] nets"
 global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
 
-# Route the changed nets in detail
-set stage_start [clock seconds]
-detailed_route \
-  -output_drc $flow_dir/eco_drc.rpt \
-  -verbose 1
-puts "eco: detailed route took [expr {[clock seconds] - $stage_start}] s"
-puts "eco: [drt::detailed_route_num_drvs] routing violations"
-global_connect
-
-write_db $flow_dir/eco.odb
+# Keep the repaired database for routing in a process of its own
+# The detailed router needs most of the machine's memory at this size, so
+# it runs without the timing views.
+write_db $flow_dir/eco_placed.odb
+set count_file [open $flow_dir/eco_nets.txt w]
+puts $count_file [dict size $nets]
+close $count_file

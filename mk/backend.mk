@@ -36,13 +36,14 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_stage,route,$(BACKEND_ENV) ROUTE_ANYWAY=$(ROUTE_ANYWAY) $(ROUTE_OPENROAD) flow/route.tcl)
 
 # Timing ECO on the routed database, which passes a clean one through
-ECO_INPUTS := flow/eco.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc
+ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
 	$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(ECO_INPUTS))
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call run_stage,eco,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_route,$(BACKEND_ENV) $(ROUTE_OPENROAD) flow/eco_route.tcl)
 
 # Fill, final views and GDS, then timing in both modes
 FINISH_INPUTS := flow/finish.tcl flow/stream_gds.py flow/final_report.tcl flow/timing_views.tcl \
