@@ -41,7 +41,7 @@ reassembly green, link RAMs olive, issue engine blue, FIFO orange, unnamed logic
 | Cells | about 50,000; the size check allows 150,000 | 165,177 after synthesis at TAG_BITS 16, 157,818 at 14 (open) | run size-01 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off mutants, run mutants-04 (commit 3256bdf) |
 | Scan shift | every chain, balanced within 10% | all 16 chains shift; 33.7% apart (open) | run scan-01 |
-| Coverage, lines and branches | 90% each | 99.43% of lines, 97.77% of branches, no exclusions | sign-off coverage, commit 8aa77c7 |
+| Coverage, lines and branches | 90% each | 99.60% of lines, 97.99% of branches, no exclusions | sign-off coverage, commit f51a732 |
 | Utilization | 52% | 52% of macros and cells at floorplan | run place-07 |
 
 Open items with their figures stand in `signoff/pending`, and the runs behind every figure in `runs/`.
