@@ -171,4 +171,4 @@ RTL freeze
 The RTL is frozen at commit 5750f94, whose RTL files are those of commit af17e08. From there on an
 RTL change needs a reason from a report, a review row or a failing test, and is recorded with it in
 ``runs/``. Coverage runs in CI with the bench and the mutants (``make test``). The netlist of this
-commit is the one that the first routed run (route-04) takes to GDS.
+commit is the one that run route-04 takes into routing.

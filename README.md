@@ -6,11 +6,11 @@ line buffer, and sends whole packets to the NPU bus in weighted fair order, one 
 clk_core cycle. It is one flat ASAP7 block with 19 SRAM macros, and its SRAM and scheduler-loop paths are to be
 closed with scheduled clock skew.
 
-**The design is not signed off.** The first recorded flow run, from a clean clone of commit 5ac3ade, built the
-clock trees, repaired hold and routed globally with no overflow (runs cts-02 and route-03). It misses setup on
-clk_core by 873 ps after repair at global route, in the scheduler's logic depth and the trees' skew. Detailed
-routing of its 231,036 cells ran out of the machine's 48 GB at 40% of its first iteration, so there is no routed
-database, GDS or full sign-off run yet.
+**The design is not signed off.** The netlist of the RTL freeze (commit 5750f94) was built again from an empty
+build folder in run route-04: clock trees with hold met, global routing with no overflow, and setup on clk_core
+missed by 873 ps after repair, in the scheduler's logic depth and the trees' skew. Its detailed routing runs in a
+process of its own, and at 231,036 cells it needs 45 GB by half of its first iteration, so there is no routed
+database, GDS or full sign-off run yet (runs/route-04.rst).
 
 ![Placement of iarb by unit](doc/layout.png)
 
@@ -38,7 +38,7 @@ reassembly green, link RAMs olive, issue engine blue, FIFO orange, unnamed logic
 | Idle power | at most 15% of full load | 14.1%, an estimate, placed database without a clock tree | run power-01 |
 | SLVT cells | at most 35% | 0% (LVT only) | run place-07 |
 | Static IR drop | 2% per rail | not yet measured | |
-| Cells | about 50,000; the size check allows 150,000 | 165,177 after synthesis at TAG_BITS 16, 157,818 at 14 (open) | run size-01 |
+| Cells | about 50,000; the size check allows 150,000 | 165,940 after synthesis at TAG_BITS 16 (open), 231,036 after the trees and repair | run route-04 (commit 5750f94) |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off mutants, run mutants-04 (commit 3256bdf) |
 | Scan shift | every chain, balanced within 10% | all 16 chains shift; 33.7% apart (open) | run scan-01 |
 | Coverage, lines and branches | 90% each | 99.60% of lines, 97.99% of branches, no exclusions | sign-off coverage, commit f51a732 |
