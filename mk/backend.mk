@@ -38,12 +38,21 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 # Timing ECO on the routed database, which passes a clean one through
 ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc
 
+# ECO=0 passes the routed database through unrepaired, so that a run short
+# of time reaches GDS; its hold misses then stand in the sign-off run.
+ECO ?= 1
+
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(ECO_INPUTS))
+	$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(ECO_INPUTS),ECO=$(ECO))
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
+ifeq ($(ECO),0)
+	@echo "flow: eco skipped (ECO=0), the routed database passes through unrepaired" | tee -a $(FLOW_DIR)/times.txt
+	cp $(FLOW_DIR)/route.odb $@
+else
 	$(call run_stage,eco,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_route,$(BACKEND_ENV) $(ROUTE_OPENROAD) flow/eco_route.tcl)
+endif
 
 # Fill, final views and GDS, then timing in both modes
 FINISH_INPUTS := flow/finish.tcl flow/stream_gds.py flow/final_report.tcl flow/timing_views.tcl \
