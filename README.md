@@ -65,7 +65,9 @@ run route-04).
 | `make xstate` | the four-state reset simulation in Icarus |
 
 The routing stage starts detailed routing only when setup at global route misses by less than 30 ps. `make
-signoff ROUTE_ANYWAY=1` routes a database that misses by more, to bring up the later stages.
+signoff ROUTE_ANYWAY=1` routes a database that misses by more, to bring up the later stages, and `ECO=0` passes
+the routed database to the finish stage without the hold ECO. At 231,036 cells the detailed router needs more than
+the machine's 48 GB (run route-04), so give the machine swap before `make signoff`.
 
 The tools are the machine's Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
 pytest, and the `signoff` command, which is the project's sign-off: only SIGNOFF PASS is signed off. The ASAP7
