@@ -38,6 +38,11 @@ Detailed routing at four threads, alone in its process::
    Completing 30% with 23960 violations.   elapsed time = 00:24:10, memory = 40283.20 (MB).
    Completing 40% with 23960 violations.   elapsed time = 00:35:52, memory = 40118.80 (MB).
    Completing 50% with 44746 violations.   elapsed time = 00:42:47, memory = 45084.50 (MB).
+   Completing 60% with 46767 violations.   elapsed time = 01:00:09, memory = 45715.41 (MB).
+   Completing 70% with 46767 violations.   elapsed time = 01:16:02, memory = 47476.97 (MB).
+   Completing 80% with 67203 violations.   elapsed time = 01:36:10, memory = 47095.70 (MB).
+   Completing 90% with 67203 violations.   elapsed time = 02:01:12, memory = 47033.73 (MB).
+   Completing 100% with 86369 violations.  elapsed time = 02:15:59, memory = 46871.20 (MB).
 
 Stage times (``build/flow/times.txt``): synthesis 278 s, floorplan 12 s,
 scan swap 4 s, power grid 139 s, placement 457 s, clock stage 2077 s, global
@@ -57,7 +62,9 @@ against about 50,000 planned) that sets it.
 
 The machine has no swap. With 1 GB left at half of the first iteration, a
 32 GB swap file was switched on for the rest of the run (``fallocate``,
-``mkswap``, ``swapon`` under /var/cache, outside the repository). That is a
+``mkswap``, ``swapon`` under /var/cache, outside the repository), and a
+second one of 24 GB at 70%, when 16 GB of the first were in use. From 60% on,
+each tenth of the first iteration took 16 to 20 minutes against 7 at first. That is a
 setting of this machine and not of the flow, and CI does not route.
 
 Two process faults were met and are not the design's. The stage's make was
@@ -76,20 +83,23 @@ This run keeps the flow of the freeze commit, so it has the same trees.
 Still open
 ----------
 
-Detailed routing had not finished when this record was written. The ECO
+The first iteration of detailed routing ended after 2 hours 16 minutes with
+86,369 violations, and the second had just started when the run was stopped
+at the end of the working session, so there is no routed database. At this
+rate the later iterations would have taken several hours more. The ECO
 (hold repair on the routed parasitics, then routing of the touched nets in a
 process of its own, ``flow/eco_route.tcl``), fill, GDS and the sign-off run
 follow it. Setup on clk_core misses by 873 ps at global route, and the size
 of the netlist sets both the router's memory and its time.
 
-============================  ===========  ===========
-Figure                        route-03     route-04
-============================  ===========  ===========
-Cells after repair            231,036      231,036
-Global route overflow         0            0
-Setup wns after repair, ps    -873.2       -873.2
-Worst hold after repair, ps   -2.9         -2.9
-Router threads                6            4
-Router memory at 20%, GB      45.4         38.1
-Router at 40% of iteration 0  killed       running
-============================  ===========  ===========
+============================  ===================  ==========================
+Figure                        route-03             route-04
+============================  ===================  ==========================
+Cells after repair            231,036              231,036
+Global route overflow         0                    0
+Setup wns after repair, ps    -873.2               -873.2
+Worst hold after repair, ps   -2.9                 -2.9
+Router threads                6                    4
+Router memory at 20%, GB      45.4                 38.1
+Router's first iteration      killed at 40%        86,369 violations, 2 h 16
+============================  ===================  ==========================

@@ -9,8 +9,10 @@ closed with scheduled clock skew.
 **The design is not signed off.** The netlist of the RTL freeze (commit 5750f94) was built again from an empty
 build folder in run route-04: clock trees with hold met, global routing with no overflow, and setup on clk_core
 missed by 873 ps after repair, in the scheduler's logic depth and the trees' skew. Its detailed routing runs in a
-process of its own, and at 231,036 cells it needs 45 GB by half of its first iteration, so there is no routed
-database, GDS or full sign-off run yet (runs/route-04.rst).
+process of its own. At 231,036 cells it needed 47 GB and swap, and ended its first iteration after 2 h 16 min
+with 86,369 violations before the run was stopped, so there is no routed database, GDS or full sign-off run yet
+(runs/route-04.rst). The cell count, three times the plan's, is the cause that the size, timing and routing misses
+share.
 
 ![Placement of iarb by unit](doc/layout.png)
 
