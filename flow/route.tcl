@@ -28,10 +28,16 @@ if {$setup < $setup_limit && !$route_anyway} {
 }
 
 # Route in detail
+# DRT_END_ITER stops the router after that optimisation iteration, so that a
+# run short of time still reaches GDS, with its violations listed.
+set end_iteration 64
+if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+  set end_iteration $::env(DRT_END_ITER)
+}
 set stage_start [clock seconds]
 detailed_route \
   -output_drc $flow_dir/route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $end_iteration \
   -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $stage_start}] s"
 set violations [drt::detailed_route_num_drvs]

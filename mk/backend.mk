@@ -9,6 +9,9 @@ ROUTE_THREADS := 4
 ROUTE_OPENROAD := openroad -exit -no_splash -threads $(ROUTE_THREADS)
 PYTHON_EXE ?= python3
 ROUTE_ANYWAY ?= 0
+# DRT_END_ITER=N ends detailed routing after iteration N (iteration 0 is the
+# first), for a run that must reach GDS with violations left.
+DRT_END_ITER ?= 64
 BACKEND_ENV := $(FLOW_ENV) PYTHON_EXE=$(PYTHON_EXE)
 
 .PHONY: grt route eco gds clock-report cell-report
@@ -30,10 +33,10 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
 ROUTE_INPUTS := flow/route.tcl flow/floorplan_rules.tcl
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb FORCE
-	$(call stamp,$(FLOW_DIR)/grt.odb $(FLOW_DIR)/grt_slack.txt $(ROUTE_INPUTS),ROUTE_ANYWAY=$(ROUTE_ANYWAY))
+	$(call stamp,$(FLOW_DIR)/grt.odb $(FLOW_DIR)/grt_slack.txt $(ROUTE_INPUTS),ROUTE_ANYWAY=$(ROUTE_ANYWAY) DRT_END_ITER=$(DRT_END_ITER))
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
-	$(call run_stage,route,$(BACKEND_ENV) ROUTE_ANYWAY=$(ROUTE_ANYWAY) $(ROUTE_OPENROAD) flow/route.tcl)
+	$(call run_stage,route,$(BACKEND_ENV) ROUTE_ANYWAY=$(ROUTE_ANYWAY) DRT_END_ITER=$(DRT_END_ITER) $(ROUTE_OPENROAD) flow/route.tcl)
 
 # Timing ECO on the routed database, which passes a clean one through
 ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc
