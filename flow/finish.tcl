@@ -17,12 +17,13 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 global_connect
 check_placement
 
-# Check routing, antennas and supplies
+# Check routing and supplies
+# The antenna check is left to the sign-off run. ASAP7's technology LEF has
+# no antenna rules, and on the routed database of run route-05 check_antennas
+# ran for 30 minutes on one thread without ending.
 if {![design_is_routed -verbose]} {
   error "finish: the database has unrouted nets"
 }
-set antennas [check_antennas -report_file $flow_dir/final_antennas.txt]
-puts "finish: $antennas antenna violations"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
