@@ -17,3 +17,4 @@ place-09,2026-12-22,5ac3ade,place,-639.9,-3141683.9,291.9,0.0,5496.0,30.9,,,,
 route-04,2026-12-22,5750f94,global route,-873.2,-4639109.7,,,,-2.9,0,,,231036
 clock-02,2026-12-22,c98aed2,cts,,,,,,,,,,
 size-02,2026-12-23,38284a4,synth,,,,,,,,,37466,165940
+route-05,2026-12-23,38284a4,detailed route,-873.2,-4639109.7,,,,-2.9,0,107296,,231036
