@@ -77,6 +77,37 @@ this kit. The finish stage no longer runs it (commit 4de1f9b), and the sign-off 
 judges the routed database. The routing stage will write its database before any check that
 follows the router.
 
+Finish
+------
+
+The first finish stage stopped in fill (``[ERROR DPL-0050] No fillers found for RVTN.``), because
+its filler list held only LVT cells and the clock gates are RVT. With RVT fillers added (commit
+75c966e) it placed 791,384 fillers, wrote the database, the DEF and a GDS of 402 MB, and extracted
+231,102 nets. Timing on that extraction (``flow/final_report.tcl``)::
+
+   final func clk_core setup SS: wns -929.1 ps, tns -4931616.3 ps, 10443 failing endpoints
+   final func clk_core hold SS: wns -19.3 ps, tns -161.2 ps, 22 failing endpoints
+   final func clk_core hold FF: wns -19.2 ps, tns -1254.6 ps, 362 failing endpoints
+   final func rx_clk setup SS: wns 5.7 ps, tns 0.0 ps, 0 failing endpoints
+   final func rx_clk hold FF: wns 3.4 ps, tns 0.0 ps, 0 failing endpoints
+   final shift scan_clk setup SS: wns 5271.8 ps, tns 0.0 ps, 0 failing endpoints
+   final shift scan_clk hold SS: wns -328.7 ps, tns -79810.4 ps, 276 failing endpoints
+   final shift scan_clk hold FF: wns -299.0 ps, tns -76041.0 ps, 278 failing endpoints
+
+Setup on clk_core is 56 ps worse than at global route, since the router's violations and detours
+are in the extraction. The hold misses are those that the ECO was to repair. The shift-mode hold
+misses were not in the global-route figures, which were taken in the functional mode only.
+
+=============================  =================  ==================
+Figure                         global route       final (extracted)
+=============================  =================  ==================
+clk_core setup wns at SS, ps   -873.2             -929.1
+worst hold, func, ps           -2.9               -19.3
+scan_clk hold at SS, ps        not measured       -328.7
+rx_clk setup wns at SS, ps     not measured       +5.7
+Router violations              none yet           107,296
+=============================  =================  ==================
+
 Still open
 ----------
 

@@ -7,17 +7,16 @@ clk_core cycle. It is one flat ASAP7 block with 19 SRAM macros, and its SRAM and
 closed with scheduled clock skew.
 
 **The design is not signed off.** The netlist of the RTL freeze (commit 5750f94) was built again from an empty
-build folder in run route-04: clock trees with hold met, global routing with no overflow, and setup on clk_core
-missed by 873 ps after repair, in the scheduler's logic depth and the trees' skew. Its detailed routing runs in a
-process of its own. At 231,036 cells it needed 47 GB and swap, and ended its first iteration after 2 h 16 min
-with 86,369 violations before the run was stopped, so there is no routed database, GDS or full sign-off run yet
-(runs/route-04.rst). The cell count, three times the plan's, is the cause that the size, timing and routing misses
-share.
+build folder in run route-05 (commit 38284a4, finish stage at 75c966e) and taken to a routed database and a GDS.
+Detailed routing was ended after its first iteration with 107,296 router violations, so that one working session
+reaches GDS, and the hold ECO was left out (`DRT_END_ITER=0 ECO=0`). On the extracted final database clk_core
+misses setup by 929 ps at SS and hold by 19 ps. The cell count, three times the plan's, is the cause that the size,
+timing and routing misses share, and run size-02 gives the cuts for the next RTL change.
 
-![Placement of iarb by unit](doc/layout.png)
+![Routed layout of iarb](doc/layout.png)
 
-The picture is the placed design of run place-07 (`make picture`): scheduler registers red, XOFF purple,
-reassembly green, link RAMs olive, issue engine blue, FIFO orange, unnamed logic grey, macros in outline.
+The picture is the GDS of run route-05 (`flow/layout_image.py`): M2 to M7 in colour, the 19 macros, which have no
+layout in the kit, in grey outline.
 
 ## Targets and results
 
