@@ -34,3 +34,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are swapped in and stitched after floorplan"
+
+# Clock-domain crossings
+# clk_core and rx_clk are asynchronous, and every signal between them passes
+# a two-flop synchronizer. The FIFO's words cross inside its macro, released
+# by the synchronized Gray write pointer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray[*]_reg"]
+reason = "Gray copy of the FIFO write pointer, one bit changes per rx_clk edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.cleared_reg", "u_rx_fifo.running_reg", "u_reassembly.core_clean_reg"]
+reason = "FIFO reset handshake levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_xoff.stop_core[*]_reg"]
+reason = "per-channel XOFF stop levels from clk_core to the rx_clk calendar, one synchronizer per channel"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage_reg", "u_core_reset_sync.reset_reg", "u_core_reset_to_rx.first_stage_reg", "u_core_reset_to_rx.reset_reg"]
+reason = "core reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.first_stage_reg", "u_rx_reset_sync.reset_reg", "u_rx_reset_to_core.first_stage_reg", "u_rx_reset_to_core.reset_reg"]
+reason = "RX reset, asserted asynchronously and released through a synchronizer in each domain"

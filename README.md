@@ -22,28 +22,36 @@ layout in the kit, in grey outline.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| RX throughput | 1000 words per 1000 rx_clk cycles | 1000 | bench run workload, commit af17e08 |
-| NPU throughput, backlogged | 1000 words per 1000 clk_core cycles | 1000 | bench run workload, commit af17e08 |
-| Grants, single-line packets | 1000 per 1000 clk_core cycles | 940 (open) | bench run workload, commit af17e08 |
-| Grants, one channel alone | 1000 per 1000 clk_core cycles | 1000 | bench run single_channel, commit af17e08 |
-| EOP to first word | at most 24 clk_core cycles | 18 | bench run latency, commit af17e08 |
-| Tag loop | at most 10 clk_core cycles | 7 | bench run latency, commit af17e08 |
-| Setup at SS, clk_core | slack 0 (placement goal -56 ps) | -747 ps after placement; -873 ps after repair at global route (open) | runs place-07, route-03 (commit 5ac3ade) |
-| Setup at SS, rx_clk | slack 0 (placement goal -59 ps) | +352 ps | run place-07 |
-| Setup at SS, scan_clk | slack 0 | +5356 ps | run place-07 |
-| Hold, SS and FF | slack 0 | -2.9 ps after repair at global route, against a 10 ps repair margin (open until routed) | run route-03 (commit 5ac3ade) |
+| RX throughput | 1000 words per 1000 rx_clk cycles | 1000 | sign-off bench, run route-05 (commit 75c966e) |
+| NPU throughput, backlogged | 1000 words per 1000 clk_core cycles | 1000 | sign-off bench, run route-05 |
+| Grants, single-line packets | 1000 per 1000 clk_core cycles | 940 (open) | sign-off goals, run route-05 |
+| Grants, one channel alone | 1000 per 1000 clk_core cycles | 1000 | sign-off bench, run route-05 |
+| EOP to first word | at most 24 clk_core cycles | 18 | sign-off bench, run route-05 |
+| Tag loop | at most 10 clk_core cycles | 7 | sign-off bench, run route-05 |
+| Setup, clk_core | slack 0 at SS, TT and FF | -929 ps at SS, -373 ps at TT, -72 ps at FF (open) | sign-off slack, run route-05 |
+| Setup, rx_clk | slack 0 | +5.7 ps at SS | flow final report, run route-05 |
+| Setup, scan_clk | slack 0 | +5,272 ps at SS | flow final report, run route-05 |
+| Hold, func | slack 0 | -19 ps at FF, 118 endpoints; no ECO ran (open) | sign-off slack, run route-05 |
+| Hold, shift | slack 0 | -329 ps at SS, 789 endpoints (open) | sign-off slack, run route-05 |
+| Recovery | slack 0 | -535 ps at SS on rx_rst_n into clk_core (open) | sign-off slack, run route-05 |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07 |
-| Insertion delay at SS | 350 ps | clk_core 855 ps, rx_clk 1,078 ps at the latest sink (open) | run cts-02 (commit 5ac3ade) |
-| Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew clk_core 224 ps, rx_clk 419 ps at SS; offsets missed by up to 121 ps (open) | run cts-02 (commit 5ac3ade) |
-| Hold buffers | at most 10% of cell area | 8,773 at the clock stage (+1.4% area) and 2,454 at global route (+0.4%); the share of the final area awaits a routed database | runs cts-02, route-03 (commit 5ac3ade) |
-| Idle power | at most 15% of full load | 14.1%, an estimate, placed database without a clock tree | run power-01 |
-| SLVT cells | at most 35% | 0% (LVT only) | run place-07 |
-| Static IR drop | 2% per rail | not yet measured | |
-| Cells | about 50,000; the size check allows 150,000 | 165,940 after synthesis at TAG_BITS 16 (open), 231,036 after the trees and repair | run route-04 (commit 5750f94) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off mutants, run mutants-04 (commit 3256bdf) |
-| Scan shift | every chain, balanced within 10% | all 16 chains shift; 33.7% apart (open) | run scan-01 |
-| Coverage, lines and branches | 90% each | 99.60% of lines, 97.99% of branches, no exclusions | sign-off coverage, commit f51a732 |
-| Utilization | 52% | 52% of macros and cells at floorplan | run place-07 |
+| Insertion delay at SS | 350 ps | clk_core 850 ps, rx_clk 1,082 ps at the latest sink (open) | clock report, run route-05 |
+| Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew clk_core 262 ps, rx_clk 456 ps at SS; offsets missed by up to 123 ps (open) | clock report, run route-05 |
+| Hold buffers | at most 10% of cell area | 2.7% (11,227 cells, 818 um2) | cell report, run route-05 |
+| Idle power | at most 15% of full load | 49.0%: 24.7 against 50.5 mW of standard cells at TT, an estimate with abstract SRAM views (open) | power ratio, run route-05 |
+| SLVT cells | at most 35% | 0% (LVT and RVT only) | cell report, run route-05 |
+| Static IR drop | 2% per rail | VDD 8.96% (62.7 mV) on a layout whose dirty routing shorts VDD to VSS (open) | sign-off ir, run route-05 |
+| Router and DRC | none | 107,296 router violations after one iteration; 13 deck rules broken in 157 sampled windows; 6,158 shorts (open) | run route-05 |
+| Cells | about 50,000; the size check allows 150,000 | 165,350 after synthesis, buffers and ties aside (open), 231,038 in the final database | sign-off size and cell report, run route-05 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off mutants, run route-05 |
+| Gate-level bench | passes on the synthesized and final netlists | 22 of 22 | sign-off gatesim, run route-05 |
+| Equivalence | final netlist equal to the synthesized one and the RTL | proved (equiv 6 of 6, rtl 6 of 6) | sign-off, run route-05 |
+| Scan shift | every chain, balanced within 10% | all 16 chains of the final netlist shift; 33.7% apart (open) | scan shift, run route-05 |
+| Coverage, lines and branches | 90% each | 99.60% of lines, 97.99% of branches, no exclusions | sign-off coverage, run route-05 |
+| Utilization | 52% | 52% at floorplan, 63.7% of the core in the final database | cell report, run route-05 |
+
+The sign-off run of route-05 ran `make signoff ROUTE_ANYWAY=1 DRT_END_ITER=0 ECO=0 THREADS=14` on the build of
+that run, which started from an empty build folder. Its lines are in runs/signoff-01.rst.
 
 Open items with their figures stand in `signoff/pending`, and the runs behind every figure in `runs/`.
 
