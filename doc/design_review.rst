@@ -53,9 +53,10 @@ Rows P5 and P6 came from the bench and the first routed flow run.
        one-read, one-write scheduler macro.
      - serious
      - Counts, occupancy and weights are flops. The scheduler-state pair holds only head
-       descriptors, one per channel, and a second writer goes through a one-entry buffer with
-       bypass.
-     - assertion in iarb_scheduler (one request per macro port and cycle)
+       descriptors. New heads go to one macro and returned heads to the other, each macro has
+       room for every channel, and a flop per channel names the macro with the newest head.
+     - bench run workload (grants_per_kcycle); assertion in iarb_scheduler_dequeue (no new and
+       returned head of one channel on one edge)
    * - R6
      - A jumbo packet crosses its channel's threshold and is stopped half-way for ever, and an
        abort rule kills interleaved jumbo packets one after another.
@@ -121,8 +122,8 @@ Rows P5 and P6 came from the bench and the first routed flow run.
      - A head descriptor fills the 32 bits that one 128x64 macro gives each channel, so the
        inverse weight does not fit.
      - serious
-     - One head descriptor per channel across both macros, selected by the channel's low bit.
-       Inverse weights are flops.
+     - A head descriptor takes half of a 64-bit word, and each macro has a half for every
+       channel. Inverse weights are flops.
      - assertion in iarb_scheduler, bench run weights
    * - S3
      - After an rx reset the core sees the cleared write pointer before the reset and reads a

@@ -50,15 +50,17 @@ rx FIFO             fakeregfile_64x64   9      rx, core     64 words of 576 bits
 line buffer         fakeram7_256x256    4      core         2 banks of 256 lines of 512 bits
 link RAM            fakeram7_256x32     2      core         one 32-bit entry per line
 contexts            fakeregfile_128x64  2      core, core   one 64-bit word per channel
-scheduler state     fakeregfile_128x64  2      core, core   head descriptor per channel
+scheduler state     fakeregfile_128x64  2      core, core   32-bit head per channel, each
 ==================  ==================  =====  ===========  ===============================
 
-Channel c of a context or scheduler-state pair lives in macro c[0] at word c[7:1], so each
-pair gives one word to each of the 256 channels. Each macro serves at most one read and one
-write per cycle. Fields that two units update in the same cycle (the ungranted packet count,
-the occupancy in lines, the open flags) are flops. The inverse weights and XOFF thresholds are
-flops too, because the scheduler needs a weight on every grant and the XOFF decision compares
-every channel at once.
+Channel c of a context pair lives in macro c[0] at word c[7:1], so the pair gives one word to
+each of the 256 channels. Each scheduler-state macro gives every channel half a word (word
+c[7:1], half c[0]). New heads are written to one macro and heads returned by link reads to the
+other, because every packet's head is written once and channels of one parity can carry all the
+traffic. Each macro serves at most one read and one write per cycle. Fields that two units update
+in the same cycle (the ungranted packet count, the occupancy in lines, the open flags) are flops.
+The inverse weights and XOFF thresholds are flops too, because the scheduler needs a weight on
+every grant and the XOFF decision compares every channel at once.
 
 The macro area is 15,105 um2: 4 x 2,793 um2 for the line buffer, 2 x 351 for the link RAMs,
 9 x 234 for the FIFO and 4 x 281 for the register files.

@@ -191,6 +191,7 @@ module iarb_reassembly
       .write_enable  (ctx_write_valid && ctx_write_chan[0] == 1'(m)),
       .write_address (ctx_write_chan[7:1]),
       .write_data    (ctx_write_word),
+      .write_mask    ('1),
       .read_clock    (clock),
       .read_enable   (op_valid && op_chan[0] == 1'(m)),
       .read_address  (op_chan[7:1]),

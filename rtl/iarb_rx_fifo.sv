@@ -178,6 +178,7 @@ module iarb_rx_fifo
       .write_enable  (write_valid),
       .write_address (write_pointer[ADDRESS_BITS-1:0]),
       .write_data    (write_word[64*m +: 64]),
+      .write_mask    ('1),
       .read_clock    (read_clock),
       .read_enable   (read_enable),
       .read_address  (read_pointer[ADDRESS_BITS-1:0]),

@@ -34,7 +34,6 @@ module iarb_scheduler_dequeue
 );
 
   localparam int DEPTH = 4;
-  localparam int WORD_BITS = CHAN_BITS - 1;
 
   // enqueue in its second cycle
   logic                       arrival_valid;
@@ -54,7 +53,7 @@ module iarb_scheduler_dequeue
   logic [CHAN_BITS-1:0]       fetch_chan;
   logic                       fetch_more;
   logic                       fetch_macro;
-  logic [WORD_BITS-1:0]       fetch_word;
+  logic                       grant_macro;
 
   // grants that could not leave at once
   logic [DEPTH-1:0]                 backlog_valid;
@@ -69,33 +68,22 @@ module iarb_scheduler_dequeue
   logic [DEPTH-1:0][DESC_BITS-1:0]  backlog_head_next;
   logic [2:0]                       backlog_count;
 
-  // link read in flight, and a head that it returned and that waits for a macro port
+  // link read in flight
   logic                       link_valid;
   logic [CHAN_BITS-1:0]       link_chan;
   logic [DESC_BITS-1:0]       link_desc;
-  logic                       install_valid;
-  logic [CHAN_BITS-1:0]       install_chan;
-  logic [DESC_BITS-1:0]       install_desc;
 
-  // macro ports, one-entry buffers and last writes
-  logic [1:0]                 read_enable;
-  logic [1:0][63:0]           read_data;
-  logic [1:0][DESC_BITS-1:0]  read_head;
-  logic [1:0]                 head_request;
-  logic [1:0]                 install_request;
-  logic [1:0]                 install_stall;
+  // macro ports, the macro that holds each channel's head, and last writes
+  logic [CHANNELS-1:0]        head_macro;
+  logic                       install;
   logic [1:0]                 write_enable;
-  logic [1:0]                 write_from_buffer;
-  logic [1:0]                 write_from_head;
-  logic [1:0]                 write_from_install;
-  logic [1:0][WORD_BITS-1:0]  write_word;
+  logic [1:0][CHAN_BITS-1:0]  write_chan;
   logic [1:0][DESC_BITS-1:0]  write_desc;
-  logic [1:0]                 buffer_valid;
-  logic [1:0]                 buffer_fill;
-  logic [1:0][WORD_BITS-1:0]  buffer_word;
-  logic [1:0][DESC_BITS-1:0]  buffer_desc;
+  logic [1:0][63:0]           write_mask;
+  logic [1:0][63:0]           read_data;
+  logic [1:0][1:0][DESC_BITS-1:0] read_half;
   logic [1:0]                 written_valid;
-  logic [1:0][WORD_BITS-1:0]  written_word;
+  logic [1:0][CHAN_BITS-1:0]  written_chan;
   logic [1:0][DESC_BITS-1:0]  written_desc;
 
   // head sources of the fetched grant
@@ -106,8 +94,6 @@ module iarb_scheduler_dequeue
   logic                       link_to_backlog;
   logic                       fetch_waits;
   logic                       fetch_takes_link;
-  logic                       fetch_takes_install;
-  logic                       buffer_hit;
   logic                       written_hit;
   logic [DESC_BITS-1:0]       fetch_stored;
   logic [DESC_BITS-1:0]       fetch_head;
@@ -122,16 +108,10 @@ module iarb_scheduler_dequeue
   logic [6:0]                 head_select;
   logic [DESC_BITS-1:0]       candidate_head;
   logic                       candidate_ready;
-  logic                       can_read;
   logic                       issued;
   logic                       pop;
   logic                       push;
-
-  // install request for the macro ports
   logic                       link_consumed;
-  logic                       install_request_valid;
-  logic [CHAN_BITS-1:0]       install_request_chan;
-  logic [DESC_BITS-1:0]       install_request_desc;
 
   // Register the enqueue beside its count update
   always_ff @(posedge clock) begin
@@ -178,25 +158,48 @@ module iarb_scheduler_dequeue
   // Count the grant's packets before it, correcting for an enqueue on the grant's edge
   assign grant_more = (arrival_valid && arrival_chan == grant_chan) ? grant_left_two : grant_left_one;
 
+  // Find the macro of the granted channel's head, counting the writes on the read's edge
+  always_comb begin
+    grant_macro = head_macro[grant_chan];
+    if (head_write_valid && head_write_chan == grant_chan) begin
+      grant_macro = 1'b0;
+    end
+    if (install && link_chan == grant_chan) begin
+      grant_macro = 1'b1;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       fetch_valid <= 1'b0;
       fetch_chan <= '0;
       fetch_more <= 1'b0;
+      fetch_macro <= 1'b0;
     end else begin
       fetch_valid <= grant_valid;
       fetch_chan <= grant_chan;
       fetch_more <= grant_more;
+      fetch_macro <= grant_macro;
     end
   end
 
-  assign fetch_macro = fetch_chan[0];
-  assign fetch_word = fetch_chan[CHAN_BITS-1:1];
   assign link_desc = dequeue_read_data[DESC_BITS-1:0];
 
-  // Read the granted channel's head
+  // Write new heads to macro 0 and returned heads to macro 1.
+  // Each macro holds every channel, channel c in word c[7:1] and half c[0], so that the two writers
+  // never share a port when all traffic is on channels of one parity.
+  assign install = link_valid && !link_consumed;
+
+  assign write_enable[0] = head_write_valid;
+  assign write_chan[0] = head_write_chan;
+  assign write_desc[0] = head_write_desc;
+  assign write_enable[1] = install;
+  assign write_chan[1] = link_chan;
+  assign write_desc[1] = link_desc;
+
+  // Read both macros at the granted channel's word
   for (genvar m = 0; m < 2; m++) begin : g_macro
-    assign read_enable[m] = grant_valid && grant_chan[0] == 1'(m);
+    assign write_mask[m] = write_chan[m][0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
     iarb_regfile_2c #(
       .WORDS (128),
@@ -204,15 +207,31 @@ module iarb_scheduler_dequeue
     ) u_regfile (
       .write_clock   (clock),
       .write_enable  (write_enable[m]),
-      .write_address (write_word[m]),
-      .write_data    ({32'd0, write_desc[m]}),
+      .write_address (write_chan[m][CHAN_BITS-1:1]),
+      .write_data    ({write_desc[m], write_desc[m]}),
+      .write_mask    (write_mask[m]),
       .read_clock    (clock),
-      .read_enable   (read_enable[m]),
+      .read_enable   (grant_valid),
       .read_address  (grant_chan[CHAN_BITS-1:1]),
       .read_data     (read_data[m])
     );
 
-    assign read_head[m] = read_data[m][DESC_BITS-1:0];
+    assign read_half[m][0] = read_data[m][DESC_BITS-1:0];
+    assign read_half[m][1] = read_data[m][32 +: DESC_BITS];
+  end
+
+  // Track the macro of every channel's newest head
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      head_macro <= '0;
+    end else begin
+      if (head_write_valid) begin
+        head_macro[head_write_chan] <= 1'b0;
+      end
+      if (install) begin
+        head_macro[link_chan] <= 1'b1;
+      end
+    end
   end
 
   // Match the backlog against the link read and the fetched grant
@@ -238,24 +257,17 @@ module iarb_scheduler_dequeue
   assign link_to_backlog = |link_taker;
 
   // Make the fetched grant wait for an older grant of its channel that still reads the head.
-  // Otherwise take the newest write that the macro read missed.
+  // Otherwise take the write that the macro read missed.
   assign fetch_waits = |backlog_ahead;
   assign fetch_takes_link = fetch_valid && link_valid && link_chan == fetch_chan
                           && !fetch_waits && !(|backlog_blocks);
-  assign fetch_takes_install = fetch_valid && install_valid && install_chan == fetch_chan
-                             && !fetch_waits && !fetch_takes_link;
-  assign buffer_hit = buffer_valid[fetch_macro] && buffer_word[fetch_macro] == fetch_word;
-  assign written_hit = written_valid[fetch_macro] && written_word[fetch_macro] == fetch_word;
+  assign written_hit = written_valid[fetch_macro] && written_chan[fetch_macro] == fetch_chan;
 
   always_comb begin
-    if (fetch_takes_install) begin
-      fetch_stored = install_desc;
-    end else if (buffer_hit) begin
-      fetch_stored = buffer_desc[fetch_macro];
-    end else if (written_hit) begin
+    if (written_hit) begin
       fetch_stored = written_desc[fetch_macro];
     end else begin
-      fetch_stored = read_head[fetch_macro];
+      fetch_stored = read_half[fetch_macro][fetch_chan[0]];
     end
   end
 
@@ -274,27 +286,24 @@ module iarb_scheduler_dequeue
   // the link data each pass a single AND-OR on their way to the next link address
   assign head_select[0] = candidate_takes_link;
   assign head_select[1] = use_backlog && !candidate_takes_link;
-  assign head_select[2] = !use_backlog && fetch_takes_install;
-  assign head_select[3] = !use_backlog && !fetch_takes_link && !fetch_takes_install && buffer_hit;
-  assign head_select[4] = !use_backlog && !fetch_takes_link && !fetch_takes_install && !buffer_hit
-                        && written_hit;
-  assign head_select[5] = !use_backlog && !fetch_takes_link && !fetch_takes_install && !buffer_hit
-                        && !written_hit && !fetch_macro;
-  assign head_select[6] = !use_backlog && !fetch_takes_link && !fetch_takes_install && !buffer_hit
-                        && !written_hit && fetch_macro;
+  assign head_select[2] = !use_backlog && !fetch_takes_link && written_hit;
+  for (genvar source = 0; source < 4; source++) begin : g_read_select
+    assign head_select[3+source] = !use_backlog && !fetch_takes_link && !written_hit
+                                 && fetch_macro == 1'(source / 2) && fetch_chan[0] == 1'(source % 2);
+  end
 
   assign candidate_head = (link_desc & {DESC_BITS{head_select[0]}})
                         | (backlog_head[0] & {DESC_BITS{head_select[1]}})
-                        | (install_desc & {DESC_BITS{head_select[2]}})
-                        | (buffer_desc[fetch_macro] & {DESC_BITS{head_select[3]}})
-                        | (written_desc[fetch_macro] & {DESC_BITS{head_select[4]}})
-                        | (read_head[0] & {DESC_BITS{head_select[5]}})
-                        | (read_head[1] & {DESC_BITS{head_select[6]}});
+                        | (written_desc[fetch_macro] & {DESC_BITS{head_select[2]}})
+                        | (read_half[0][0] & {DESC_BITS{head_select[3]}})
+                        | (read_half[0][1] & {DESC_BITS{head_select[4]}})
+                        | (read_half[1][0] & {DESC_BITS{head_select[5]}})
+                        | (read_half[1][1] & {DESC_BITS{head_select[6]}});
 
   // Release the head, and read the next one behind its last line while packets remain
-  assign dequeue_read_valid = candidate_ready && candidate_more && can_read;
+  assign dequeue_read_valid = candidate_ready && candidate_more;
   assign dequeue_read_line = candidate_head[DESC_LAST +: LINE_BITS];
-  assign issued = candidate_ready && (!candidate_more || (can_read && dequeue_read_accept));
+  assign issued = candidate_ready && (!candidate_more || dequeue_read_accept);
 
   assign start_valid = issued;
   assign start_chan = candidate_chan;
@@ -318,66 +327,16 @@ module iarb_scheduler_dequeue
 
   // Install a returned head that no grant took
   assign link_consumed = link_to_backlog || fetch_takes_link;
-  assign install_request_valid = (link_valid && !link_consumed) || (install_valid && !fetch_takes_install);
-  assign install_request_chan = link_valid ? link_chan : install_chan;
-  assign install_request_desc = link_valid ? link_desc : install_desc;
-
-  // Share each write port between the buffer, new heads and installs, in that order
-  always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      head_request[m] = head_write_valid && head_write_chan[0] == 1'(m);
-      install_request[m] = install_request_valid && install_request_chan[0] == 1'(m);
-      install_stall[m] = buffer_valid[m] && head_request[m] && install_request[m];
-      write_from_buffer[m] = buffer_valid[m];
-      write_from_head[m] = !buffer_valid[m] && head_request[m];
-      write_from_install[m] = !buffer_valid[m] && !head_request[m] && install_request[m];
-      write_enable[m] = buffer_valid[m] || head_request[m] || install_request[m];
-      buffer_fill[m] = buffer_valid[m] ? (head_request[m] || install_request[m])
-                                       : (head_request[m] && install_request[m]);
-      if (write_from_buffer[m]) begin
-        write_word[m] = buffer_word[m];
-        write_desc[m] = buffer_desc[m];
-      end else if (write_from_head[m]) begin
-        write_word[m] = head_write_chan[CHAN_BITS-1:1];
-        write_desc[m] = head_write_desc;
-      end else begin
-        write_word[m] = install_request_chan[CHAN_BITS-1:1];
-        write_desc[m] = install_request_desc;
-      end
-    end
-  end
-
-  // Hold back the next link read while a returned head has nowhere to go
-  assign can_read = !(|install_stall);
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      buffer_valid <= '0;
-      buffer_word <= '0;
-      buffer_desc <= '0;
       written_valid <= '0;
-      written_word <= '0;
+      written_chan <= '0;
       written_desc <= '0;
-      install_valid <= 1'b0;
-      install_chan <= '0;
-      install_desc <= '0;
     end else begin
-      for (int m = 0; m < 2; m++) begin
-        if (buffer_valid[m] && head_request[m]) begin
-          buffer_word[m] <= head_write_chan[CHAN_BITS-1:1];
-          buffer_desc[m] <= head_write_desc;
-        end else if (install_request[m] && (buffer_valid[m] || head_request[m])) begin
-          buffer_word[m] <= install_request_chan[CHAN_BITS-1:1];
-          buffer_desc[m] <= install_request_desc;
-        end
-        buffer_valid[m] <= buffer_fill[m];
-        written_valid[m] <= write_enable[m];
-        written_word[m] <= write_word[m];
-        written_desc[m] <= write_desc[m];
-      end
-      install_valid <= |install_stall;
-      install_chan <= install_request_chan;
-      install_desc <= install_request_desc;
+      written_valid <= write_enable;
+      written_chan <= write_chan;
+      written_desc <= write_desc;
     end
   end
 
@@ -456,14 +415,10 @@ module iarb_scheduler_dequeue
     end
   end
 
-  // Check one request per macro port, and no lost write
+  // Check that a channel never gets a new head and a returned head on one edge
   always_ff @(posedge clock) begin
     if (!reset) begin
-      for (int m = 0; m < 2; m++) begin
-        assert (32'(write_from_buffer[m]) + 32'(write_from_head[m]) + 32'(write_from_install[m]) <= 1);
-      end
-      assert (!(read_enable[0] && read_enable[1]));
-      assert (!(link_valid && install_valid));
+      assert (!(head_write_valid && install && head_write_chan == link_chan));
       assert (!(push && !pop && backlog_valid[DEPTH-1]));
       assert (!(dequeue_read_valid && !candidate_ready));
       assert (!candidate_ready || (head_select != 7'd0 && (head_select & (head_select - 7'd1)) == 7'd0));

@@ -168,9 +168,12 @@ Packet queues
 -------------
 
 The head descriptors live in two ``fakeregfile_128x64`` behind ``iarb_regfile_2c``, with both
-clocks on clk_core. Channel c uses macro c[0], word c[7:1], bits 31:0. Bits 63:32 are written
-as 0. A channel's later packets are chained through the link entries of their last lines: the
-entry of a queued packet's last line holds the descriptor of the channel's next packet.
+clocks on clk_core. Each macro has room for the heads of all 256 channels: channel c uses word
+c[7:1], in bits 31:0 when c[0] is 0 and bits 63:32 when it is 1, written under the write mask.
+New heads are written to macro 0 and returned heads to macro 1, and one flop per channel records
+the macro that holds its newest head. A channel's later packets are chained through the link
+entries of their last lines: the entry of a queued packet's last line holds the descriptor of the
+channel's next packet.
 
 Enqueue
 ~~~~~~~
@@ -183,8 +186,8 @@ e       ``enqueue_valid``. The channel's count is read. The count takes the pack
 e+1     The packet becomes the head if the channel has no ungranted packet once a grant of the
         channel on the same edge is counted. Otherwise its descriptor goes behind the channel's
         previous packet.
-e+2     A new head is written to the macro, through the buffer when the port is busy. A post goes
-        out on ``descriptor_post_*`` to the link entry of ``enqueue_tail_last``.
+e+2     A new head is written to macro 0. A post goes out on ``descriptor_post_*`` to the link
+        entry of ``enqueue_tail_last``.
 ======  ==========================================================================================
 
 A link read in cycle t sees every post made in cycle t-1 or earlier. The dequeue reads a tail's
@@ -197,8 +200,8 @@ Dequeue
 ======  ==========================================================================================
 Cycle   Work
 ======  ==========================================================================================
-g       The grant register holds the channel. Its head word is read from the macro, and its
-        count tells whether the grant leaves another packet behind.
+g       The grant register holds the channel. Its word is read from both macros, and its count
+        tells whether the grant leaves another packet behind.
 g+1     The head is taken from the newest source below. When no older grant waits, the head is
         released on ``desc_*`` at once. When the channel has another packet, the link entry of
         the head's last line is read on ``dequeue_read_*`` in the same cycle.
@@ -225,10 +228,10 @@ Condition                                                 Head
 An older grant of the channel with another packet waits   Wait for that grant's link data
 Link data for the channel returns and no older grant      The link data
 of it waits for it
-A returned head of the channel waits for a port           That head
-The macro's buffer holds the channel's word               The buffer
-The port wrote the channel's word at the start of g+1     That word
-Otherwise                                                 The macro word read in g
+The macro that holds the head wrote it at the start of    That head
+g+1
+Otherwise                                                 The channel's half of the word read
+                                                          in g from the macro that holds it
 ========================================================  ==========================================
 
 A returned head that a grant takes is never written to the macro, because a newer head of the
@@ -237,24 +240,14 @@ channel, written or returned, always comes before the next read of that word.
 Macro ports
 ~~~~~~~~~~~
 
-Each macro has one read and one write per cycle. The grant register is the only reader. Two
-writers meet at the write port: new heads from enqueues and returned heads from link reads. The
-port serves a one-entry buffer first, then the new head, then the returned head.
+Each macro has one read and one write per cycle. The grant register is the only reader, and it
+reads both macros at the granted channel's word. Two writers need the heads: new heads from
+enqueues and returned heads from link reads. Each writer has a macro of its own, so both can
+write on every cycle and a link read never waits for a port.
 
-======  ==========  ==============  =================  =============  =======================
-Buffer  New head    Returned head   Port writes        Buffer after   Returned head after
-======  ==========  ==============  =================  =============  =======================
-empty   yes         no              new head           empty
-empty   no          yes             returned head      empty
-empty   yes         yes             new head           returned head
-full    no          no              buffer             empty
-full    yes         no              buffer             new head
-full    no          yes             buffer             returned head
-full    yes         yes             buffer             new head       held, link reads stop
-======  ==========  ==============  =================  =============  =======================
-
-An enqueue cannot wait, so only a returned head is held. While it is held, the dequeue issues no
-link read, so at most one returned head is ever held.
+Every packet's head is written once, so one grant per cycle needs one head write per cycle. The
+macros are not split by channel, because traffic on channels of one parity would then put every
+head write on one port.
 
 Requests on one channel
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,10 +262,8 @@ Enqueue and grant of one channel on one edge,    The grant's link read fetches t
 two or more packets queued                       the new packet is posted behind the tail.
 Grant of a channel whose next head is still      The grant waits in the backlog and takes the
 being read                                       link data as it returns.
-Grant of a channel whose returned head waits     The grant takes the held head, which is then
-for a port                                       dropped.
-New head and returned head on one macro, buffer  See the table of macro ports.
-full
+New head of one channel and returned head of     Both are written on that edge, to macros 0
+another on one edge                              and 1.
 Weight write while the channel's update is in    The update uses the old or the new weight,
 flight                                           which the specification leaves free.
 ===============================================  ===============================================
@@ -311,7 +302,8 @@ channel
 No count overflows                                     ``iarb_scheduler``
 Outstanding descriptors stay at 8 or fewer, and no     ``iarb_scheduler``
 pop without one
-One request per macro port and cycle                   ``iarb_scheduler_dequeue``
-At most one returned head held, backlog never          ``iarb_scheduler_dequeue``
-overflows, no link read without a ready head
+No channel gets a new head and a returned head on      ``iarb_scheduler_dequeue``
+one edge
+Backlog never overflows, no link read without a        ``iarb_scheduler_dequeue``
+ready head
 =====================================================  ===========================================
