@@ -4,9 +4,9 @@ Protocol models
 Two Murphi models check the buffer protocol of Condamine-IARB at the smallest size at which
 requests collide. The burst model follows the messages between the RX layer, the reassembly, the
 scheduler and the issue engine, and treats a message that a state does not expect as an error. The
-pipeline model follows the reassembly, link RAMs, late-write queues, packet queues, dequeue and
-chain walk cycle by cycle, with every table that they keep. Both are checked with rumur, the
-Debian package of the explicit-state checker.
+pipeline model follows the reassembly, link RAMs, late-write queues, packet queues, head macros,
+dequeue and chain walk cycle by cycle, with every table that they keep. Both are checked with
+rumur, the Debian package of the explicit-state checker.
 
 Running the models
 ------------------
@@ -17,18 +17,24 @@ limit of 300 seconds. It prints a progress line every million states and one res
 model, and it fails when a model finds an error or runs past the limit. The full output of a
 model, with its error trace, stays in ``build/model/NAME.log``. The target is not part of CI.
 
+The results below come from ``make model MODEL_THREADS=2`` on the current models::
+
+   model burst: PASS, 5134356 states, 77 s
+   model pipeline: PASS, 288730 states, 77 s
+
 =========  =================================  ==========  =============  ======
 Model      Size                               States      Check time     Result
 =========  =================================  ==========  =============  ======
-burst      2 channels, 4 lines, packets of    5,134,356   57 s           pass
+burst      2 channels, 4 lines, packets of    5,134,356   77 s           pass
            up to 3 lines
-pipeline   2 channels, 6 lines in 2 banks,    3,216,709   194 s          pass
-           packets of up to 3 lines
+pipeline   2 channels, 5 lines (2 in bank 0,  288,730     77 s           pass
+           3 in bank 1), packets of up to 3
+           lines
 =========  =================================  ==========  =============  ======
 
-The check time is the verifier's run on this machine and leaves out about a minute of C compile
-per model. The burst model spends most of its time proving the drain property after the state
-space is explored in about 20 seconds.
+The check time is the verifier's run on 2 threads and leaves out about a minute of C compile per
+model. The whole run took 3 min 52 s, and its largest process used 443 MB. Both models spend most
+of their time proving the drain property after the state space is explored.
 
 Burst model
 -----------
@@ -101,25 +107,28 @@ Free list         line     free flag, and the line's bank, which never changes
 Line data         line     channel, packet, position and last flag, written with the line
 Link RAM          line     a pair entry (next two lines) or a successor entry (next descriptor)
 Late-write queue  bank     3 writes, with up to 2 posts per cycle
-Packet queue      channel  head descriptor and ungranted count
-Head buffer       macro    one head write that lost the write port
+Packet queue      channel  ungranted count
+Head macro 0      channel  the newest head, when an enqueue wrote it
+Head macro 1      channel  the newest head, when a dequeue read returned it
+Newest flag       channel  the head macro that holds the newest head
 Dequeue stage              the granted channel, its head, and whether its read is pending
-Install register           the dequeue read's data, written as the new head in the next cycle
+Install register           the dequeue read's data, the returned head of the next cycle
 Issue queue                2 granted descriptors
 Walk                       channel, descriptor, position, current line and the line after it
 ================  =======  =====================================================================
 
-The two channels share one head macro, as channels 0 and 2 do in the design, so that an install
-and an enqueue into an empty queue can meet on its write port.
+The two channels share one word of each head macro, as channels 0 and 1 do in the design. The
+write mask keeps their halves apart, so each macro is a table per channel in the model. New heads
+and returned heads have a write port each, so no write ever waits.
 
 Cycle
 ~~~~~
 
 In each cycle the model works in this order, always from the state at the cycle's start:
 
-#. The dequeue stage takes its head from the install of this cycle, else from the head buffer,
-   else from the head table. If the channel still has an ungranted packet, it requests
-   entry(head.last).
+#. The dequeue stage takes the returned head of this cycle when it is for the stage's channel.
+   Otherwise it reads the channel's head from both macros and keeps the one that the channel's
+   newest flag names. If the channel still has an ungranted packet, it requests entry(head.last).
 #. The walk takes its line, or the first line of the issue queue's head. At an even position
    with a line after it, it requests the line's pair entry.
 #. Each link RAM serves, in order: a drain when its queue holds 2 or more writes, the walk read,
@@ -136,8 +145,8 @@ In each cycle the model works in this order, always from the state at the cycle'
    2 or more, or at EOP on an odd position. At EOP it enqueues the packet. If the channel's
    ungranted count at the start of the cycle is above 0, the descriptor is posted to the tail's
    last line, otherwise it is written as the head.
-#. The head table's write port takes the install first, then the head buffer, then the enqueue.
-   A write that loses waits in the head buffer.
+#. A returned head that the dequeue stage did not take is written to macro 1, a new head to
+   macro 0, and the channel's newest flag names the macro written.
 
 Checks
 ~~~~~~
@@ -149,17 +158,21 @@ Checks
   line holds no data and no queued write.
 * Every link entry is written at most once while its line is allocated, a descriptor goes only to
   a tail's last line, and every read finds an entry of the expected kind that was written.
-* No queue overflows: late-write queues, the issue queue and the head buffer.
-* No state is stuck. The drain property is checked at 4 lines only (below).
+* The dequeue stage takes the head from the macro that holds the channel's newest head, and no
+  channel gets a new head and a returned head in one cycle.
+* No queue overflows: late-write queues and the issue queue.
+* No state is stuck, and the buffer can always drain back to empty (a liveness property).
 
 Reductions
 ~~~~~~~~~~
 
 Lines are a scalarset with the bank as a fixed attribute, so the checker treats the lines of one
-bank alike, and the reassembly may take any free line of the bank it picks. Packet numbers of a
-channel are counted from the packet that the walk starts next. Every field that nothing can read
-is undefined: a free line's data and entry, the head and tail of an empty queue, idle contexts,
-stages and queue slots.
+bank alike, and the reassembly may take any free line of the bank it picks. Channels are a
+scalarset too, since no table treats them apart. Packet numbers of a channel are counted from the
+packet that the walk starts next. Every field that nothing can read is undefined: a free line's
+data and entry, the heads, flag and tail of an empty queue, idle contexts, stages and queue slots.
+The head in the macro that the flag does not name is undefined too, so a read of the wrong macro is
+caught as a read of an undefined head.
 
 Left out
 ~~~~~~~~
@@ -171,16 +184,22 @@ Left out
   cycle, or none.
 * The line buffer's data ports and the bank rule. The bank is free, and read_hold and npu_ready
   are one stall of the walk.
-* Two read latencies. The head is read in the dequeue stage's cycle. The walk reads a pair entry in
-  the cycle of its own line, while the RTL must read it a line ahead, because next_read_bank comes
-  from a register a cycle before the read. Both see the same posts, since all pair entries of a
-  packet are posted by its EOP.
+* The dequeue backlog. The stage holds one grant, and a grant waits while it holds a refused
+  read. The RTL keeps up to 4 grants behind the fetch, and a returned head can also go to one of
+  them.
+* Two read latencies. The head is read in the dequeue stage's cycle, from the macros as they stand
+  after the writes of the cycle before. The RTL reads both macros in the grant's cycle and takes a
+  write of that cycle's edge from its last-write register, and its flag is corrected in the same
+  way, so both see the same head. The walk reads a pair entry in the cycle of its own line, while
+  the RTL must read it a line ahead, because next_read_bank comes from a register a cycle before
+  the read. Both see the same posts, since all pair entries of a packet are posted by its EOP.
+* A sixth line. With the head macros split, the model with 3 lines in each bank was stopped at
+  600 seconds on 2 threads after 3,360,000 states, so bank 0 now has 2 lines. The traces of
+  findings 2 and 3 use at most 1 line of one bank and 3 of the other, and their variants below
+  still fail at 5 lines.
 * Packets of 4 or more lines, so a packet has at most one pair entry. With 4-line packets the
-  6-line model was stopped at 300 seconds after 4,450,000 states. A run with 4 lines and packets
-  of up to 4 lines passes with 48,433 states.
-* The drain property at 6 lines. Rumur proves it too slowly at 3.2 million states (about 1,500
-  states per second after the search), so it was checked once at 4 lines, where it passes with
-  36,949 states.
+  6-line model with one head macro was stopped at 300 seconds after 4,450,000 states. A run with
+  4 lines and packets of up to 4 lines passes with 48,433 states.
 * Late-write queues filling up. With two channels the queues never overflow even without the
   priority drain, so the model cannot show why the depth is what it is.
 
@@ -193,10 +212,10 @@ Decisions
 * The ungranted count used at enqueue is the one at the start of the cycle (finding 2).
 * The dequeue stage hands its descriptor over only when its read is accepted (finding 3).
 * A grant waits while the dequeue stage holds a refused read, because the stage has one entry.
-* A stale install is still written. When the channel's last ungranted packet is granted in the
-  cycle that its head is installed, the install writes a packet that has already gone, and an
-  enqueue into the now empty queue in the same cycle must win. The port order (install, buffer,
-  enqueue) makes the enqueue's write the later one.
+* A returned head that the dequeue stage takes is not written, as in the RTL. A returned head
+  that is written therefore always belongs to an ungranted packet, the channel's count is above 0,
+  and an enqueue of that channel in the same cycle is posted behind the tail instead of written
+  as a head.
 
 Findings
 --------
@@ -264,7 +283,9 @@ bank 1), the model fails in 6 cycles:
 #. The dequeue read of entry(4) finds the freed entry. B and C are lost.
 
 The dequeue stage must hand its descriptor over only in the cycle its read is accepted, as the
-model does. At 4 lines no bank queue stays almost full for two cycles, so this needs 6 lines.
+model does. At 4 lines no bank queue stays almost full for two cycles, so this needs 3 lines in one
+bank. The trace above was found with 6 lines, and the model at 5 lines fails in 6 cycles too
+without the rule.
 
 Bench case: single-line packets of one channel are granted while many other channels close
 2-line packets whose entries fall in the same bank, so that the dequeue read loses to drains.
@@ -276,27 +297,37 @@ Model variants
 
 Each stall and bypass of the pipeline was removed in turn to show that a check depends on it, and
 the burst table was changed in the same way. A variant that fails does so within seconds, and the
-length of its trace is given in cycles (pipeline) or rule steps (burst).
+length of its trace is given in cycles (pipeline) or rule steps (burst). The pipeline variants
+were run on the model as it stands at 5 lines, without the drain property, and the burst variants
+on the burst model.
 
 ===================================================  =========  ==================================
 Variant                                              Result     Check that fails
 ===================================================  =========  ==================================
 Count after the same cycle's grant at enqueue        fails, 3   dequeue read of an unwritten entry
 Descriptor handed over before the dequeue read       fails, 6   dequeue read of an unwritten entry
-No retire at line free                               fails, 8   a free line holds nothing
-No forwarding of the install to the dequeue stage    fails, 5   walk of a free line
-No head buffer bypass                                fails, 6   dequeue of an unwritten head
-Enqueue before install on the head write port        fails, 7   dequeue read of an unwritten entry
+No retire at line free                               fails, 6   a free line holds nothing
+No forwarding of the returned head to the dequeue    fails, 4   new head and returned head of one
+stage                                                           channel in one cycle
+Returned head written although the stage takes it    fails, 4   new head and returned head of one
+                                                                channel in one cycle
+Newest flag not set by a returned head               fails, 5   dequeue of a replaced head
 No late-write queue bypass on reads                  fails, 3   dequeue read of an unwritten entry
-Grant while the dequeue stage holds a read           fails, 8   walk of another packet's line
-No priority drain of an almost full queue            passes     none (3,370,265 states)
-Late-write queue depth 2                             passes     none (2,973,377 states)
+Grant while the dequeue stage holds a read           fails, 6   dequeue read of an unwritten entry
+No priority drain of an almost full queue            passes     none (266,209 states)
+Late-write queue depth 2                             passes     none (388,131 states)
 SOP on an open packet appends (burst)                fails, 4   burst taken out of place
 Reserve stops open packets too (burst)               fails, 6   stuck state
 Discard drops the context without its lines (burst)  fails, 10  line accounting
 No truncation (burst)                                fails, 8   packet longer than the maximum
 No per-channel threshold (burst)                     passes     none (5,147,734 states)
 ===================================================  =========  ==================================
+
+Both variants on the returned head fail on the same 4-cycle trace. Packets A and B of one channel
+are queued, A is granted, and B is granted in the cycle that A's dequeue reads B's descriptor. In
+the next cycle the stage takes B as its returned head, the channel's queue is empty, and a new
+packet C is written as the head. Writing B as well would make the flag name macro 1 and hide C, so
+a returned head is written only when no grant takes it, as in the RTL.
 
 The variant in which the reserve stops open packets too shows the kind of stall that the design
 review found for XOFF. Two open packets hold 3 of 4 lines, every channel is stopped, and nothing

@@ -3,16 +3,17 @@
 const
   CHANNELS: 2;
   BANKS: 2;
-  BANK_LINES: 3;
-  LINES: 6;
+  LINES: 5;
+  LOW_BANK_LINES: 2;
   MAX_LINES: 3;
   LATE_DEPTH: 3;
   ISSUE_DEPTH: 2;
   SEQUENCES: LINES;
+  NEW_HEADS: 0;
+  RETURNED_HEADS: 1;
 
 type
-  channel_t: 0..CHANNELS-1;
-  choice_t: 0..CHANNELS;
+  channel_t: scalarset(CHANNELS);
   bank_t: 0..BANKS-1;
   line_t: scalarset(LINES);
   length_t: 1..MAX_LINES;
@@ -24,6 +25,7 @@ type
   issue_slot_t: 0..ISSUE_DEPTH-1;
   issue_count_t: 0..ISSUE_DEPTH;
   packet_count_t: 0..LINES;
+  macro_t: 0..1;
 
   descriptor_t: record
     first: line_t;
@@ -61,7 +63,7 @@ type
     sequence: sequence_t;
   end;
 
-  head_write_t: record
+  returned_head_t: record
     valid: boolean;
     chan: channel_t;
     descriptor: descriptor_t;
@@ -112,10 +114,10 @@ type
     link: array [line_t] of entry_t;
     late: array [bank_t] of late_queue_t;
     count: array [channel_t] of packet_count_t;
-    head: array [channel_t] of descriptor_t;
-    head_buffer: head_write_t;
+    head: array [macro_t] of array [channel_t] of descriptor_t;
+    newest: array [channel_t] of macro_t;
     stage: stage_t;
-    install: head_write_t;
+    install: returned_head_t;
     issue: issue_queue_t;
     walk: walk_t;
   end;
@@ -239,7 +241,7 @@ begin
   undefine s;
   n := 0;
   for l: line_t do
-    s.home[l] := n / BANK_LINES;
+    s.home[l] := (n < LOW_BANK_LINES ? 0 : 1);
     n := n + 1;
   end;
   for c: channel_t do
@@ -253,7 +255,6 @@ begin
   for b: bank_t do
     s.late[b].count := 0;
   end;
-  s.head_buffer.valid := false;
   s.stage.valid := false;
   s.install.valid := false;
   s.issue.count := 0;
@@ -262,17 +263,23 @@ end;
 
 -- One clock cycle
 
--- input: channel of the line that the reassembly takes, CHANNELS for none
+-- taking: the reassembly takes a line
+-- input: channel of the line that the reassembly takes
 -- slot: free line that the reassembly takes, in the bank that it picks
--- grant: channel that the scheduler picks, CHANNELS for none
+-- offering: the scheduler offers a grant
+-- grant: channel that the scheduler offers
 -- advance: npu_ready at 1 and no read_hold, so the walk may read a line
-procedure cycle(input: choice_t; eop: boolean; var slot: line_t; grant: choice_t; advance: boolean);
+procedure cycle(taking: boolean; var input: channel_t; eop: boolean; var slot: line_t;
+                offering: boolean; var grant: channel_t; advance: boolean);
 var
   now: state_t;
   c: channel_t;
   l: line_t;
   q: position_t;
   head: descriptor_t;
+  read_heads: array [macro_t] of descriptor_t;
+  install_taken: boolean;
+  installing: boolean;
   dequeue_entry: entry_t;
   walk_entry: entry_t;
   posted: entry_t;
@@ -316,18 +323,24 @@ begin
   walk_accept := false;
   freed := false;
   enqueue := false;
+  install_taken := false;
 
-  -- Find the dequeue stage's head, forwarding the install of this cycle
+  -- Find the dequeue stage's head, taking the returned head of this cycle first
   if now.stage.valid then
     c := now.stage.chan;
     if now.stage.fresh then
       if now.install.valid & now.install.chan = c then
         head := now.install.descriptor;
-      elsif now.head_buffer.valid & now.head_buffer.chan = c then
-        head := now.head_buffer.descriptor;
+        install_taken := true;
       else
-        assert !isundefined(now.head[c].first) "dequeue of a head that was never written";
-        head := now.head[c];
+        -- Read both macros and keep the one that the flag names.
+        -- The other macro's head is undefined, so a wrong choice reads an undefined head.
+        assert !isundefined(now.newest[c]) "dequeue of a channel whose head was never written";
+        for m: macro_t do
+          read_heads[m] := now.head[m][c];
+        end;
+        head := read_heads[now.newest[c]];
+        assert !isundefined(head.first) "dequeue of a head that was never written or was replaced";
       end;
       dequeue_read := now.count[c] > 0;
     else
@@ -457,7 +470,7 @@ begin
   end;
 
   -- Grant, when the dequeue stage is free next cycle and a credit is left
-  granting := grant != CHANNELS & stage_done
+  granting := offering & stage_done
             & now.issue.count + (now.stage.valid ? 1 : 0) < ISSUE_DEPTH;
   if granting then
     s.stage.valid := true;
@@ -476,7 +489,7 @@ begin
   end;
 
   -- Take the input line
-  if input != CHANNELS then
+  if taking then
     c := input;
     l := slot;
     assert !queued(now, l) "line reallocated with a write pending";
@@ -545,26 +558,20 @@ begin
     s.count[c] := s.count[c] + 1;
   end;
 
-  -- Write the head table: install first, then the buffer, then the enqueue
-  if now.install.valid then
-    s.head[now.install.chan] := now.install.descriptor;
-    if head_write then
-      assert !now.head_buffer.valid "head write buffer overflow";
-      s.head_buffer.valid := true;
-      s.head_buffer.chan := c;
-      s.head_buffer.descriptor := enqueue_descriptor;
-    end;
-  elsif now.head_buffer.valid then
-    s.head[now.head_buffer.chan] := now.head_buffer.descriptor;
-    undefine s.head_buffer;
-    s.head_buffer.valid := false;
-    if head_write then
-      s.head_buffer.valid := true;
-      s.head_buffer.chan := c;
-      s.head_buffer.descriptor := enqueue_descriptor;
-    end;
-  elsif head_write then
-    s.head[c] := enqueue_descriptor;
+  -- Write a returned head that the dequeue stage did not take to macro 1
+  installing := now.install.valid & !install_taken;
+  if installing then
+    s.head[RETURNED_HEADS][now.install.chan] := now.install.descriptor;
+    undefine s.head[NEW_HEADS][now.install.chan];
+    s.newest[now.install.chan] := RETURNED_HEADS;
+  end;
+
+  -- Write a new head to macro 0
+  if head_write then
+    assert !(installing & now.install.chan = c) "new head and returned head of one channel in one cycle";
+    s.head[NEW_HEADS][c] := enqueue_descriptor;
+    undefine s.head[RETURNED_HEADS][c];
+    s.newest[c] := NEW_HEADS;
   end;
 
   -- Free the walked line and retire its pending writes
@@ -581,35 +588,80 @@ begin
     if s.count[d] = 0 then
       undefine s.tail_last[d];
       if !(s.stage.valid & s.stage.fresh & s.stage.chan = d) then
-        undefine s.head[d];
+        for m: macro_t do
+          undefine s.head[m][d];
+        end;
+        undefine s.newest[d];
       end;
     end;
   end;
 end;
 
-ruleset eop: boolean; grant: choice_t; advance: boolean do
+ruleset eop: boolean; advance: boolean do
 
   ruleset input: channel_t; slot: line_t do
-  rule "cycle with a line"
-    s.free[slot]
-    & leaves_room(s, input, eop)
-    & (s.context[input].open & s.context[input].count = MAX_LINES - 1 -> eop)
-    & (grant != CHANNELS -> s.count[grant] > 0)
+
+    ruleset grant: channel_t do
+    rule "cycle with a line and a grant"
+      s.free[slot]
+      & leaves_room(s, input, eop)
+      & (s.context[input].open & s.context[input].count = MAX_LINES - 1 -> eop)
+      & s.count[grant] > 0
+    ==>
+    var chan: channel_t;
+    var line: line_t;
+    var granted: channel_t;
+    begin
+      chan := input;
+      line := slot;
+      granted := grant;
+      cycle(true, chan, eop, line, true, granted, advance);
+    end;
+    end;
+
+    rule "cycle with a line"
+      s.free[slot]
+      & leaves_room(s, input, eop)
+      & (s.context[input].open & s.context[input].count = MAX_LINES - 1 -> eop)
+    ==>
+    var chan: channel_t;
+    var line: line_t;
+    var granted: channel_t;
+    begin
+      chan := input;
+      line := slot;
+      undefine granted;
+      cycle(true, chan, eop, line, false, granted, advance);
+    end;
+
+  end;
+
+  ruleset grant: channel_t do
+  rule "cycle with a grant"
+    !eop & s.count[grant] > 0
   ==>
+  var chan: channel_t;
   var line: line_t;
+  var granted: channel_t;
   begin
-    line := slot;
-    cycle(input, eop, line, grant, advance);
+    undefine chan;
+    undefine line;
+    granted := grant;
+    cycle(false, chan, false, line, true, granted, advance);
   end;
   end;
 
-  rule "cycle without a line"
-    !eop & (grant != CHANNELS -> s.count[grant] > 0)
+  rule "idle cycle"
+    !eop
   ==>
+  var chan: channel_t;
   var line: line_t;
+  var granted: channel_t;
   begin
+    undefine chan;
     undefine line;
-    cycle(CHANNELS, false, line, grant, advance);
+    undefine granted;
+    cycle(false, chan, false, line, false, granted, advance);
   end;
 
 end;
@@ -620,3 +672,8 @@ invariant "a free line holds nothing"
   forall l: line_t do
     s.free[l] -> (isundefined(s.data[l].chan) & !queued(s, l))
   end;
+
+-- Drain
+
+liveness "buffer drains"
+  forall l: line_t do s.free[l] end;
