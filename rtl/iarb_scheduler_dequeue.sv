@@ -81,7 +81,7 @@ module iarb_scheduler_dequeue
   logic [1:0][DESC_BITS-1:0]  write_desc;
   logic [1:0][63:0]           write_mask;
   logic [1:0][63:0]           read_data;
-  logic [1:0][1:0][DESC_BITS-1:0] read_half;
+  logic [3:0][DESC_BITS-1:0]  read_half;
   logic [1:0]                 written_valid;
   logic [1:0][CHAN_BITS-1:0]  written_chan;
   logic [1:0][DESC_BITS-1:0]  written_desc;
@@ -216,8 +216,8 @@ module iarb_scheduler_dequeue
       .read_data     (read_data[m])
     );
 
-    assign read_half[m][0] = read_data[m][DESC_BITS-1:0];
-    assign read_half[m][1] = read_data[m][32 +: DESC_BITS];
+    assign read_half[2*m] = read_data[m][DESC_BITS-1:0];
+    assign read_half[2*m+1] = read_data[m][32 +: DESC_BITS];
   end
 
   // Track the macro of every channel's newest head
@@ -267,7 +267,7 @@ module iarb_scheduler_dequeue
     if (written_hit) begin
       fetch_stored = written_desc[fetch_macro];
     end else begin
-      fetch_stored = read_half[fetch_macro][fetch_chan[0]];
+      fetch_stored = read_half[{fetch_macro, fetch_chan[0]}];
     end
   end
 
@@ -295,10 +295,10 @@ module iarb_scheduler_dequeue
   assign candidate_head = (link_desc & {DESC_BITS{head_select[0]}})
                         | (backlog_head[0] & {DESC_BITS{head_select[1]}})
                         | (written_desc[fetch_macro] & {DESC_BITS{head_select[2]}})
-                        | (read_half[0][0] & {DESC_BITS{head_select[3]}})
-                        | (read_half[0][1] & {DESC_BITS{head_select[4]}})
-                        | (read_half[1][0] & {DESC_BITS{head_select[5]}})
-                        | (read_half[1][1] & {DESC_BITS{head_select[6]}});
+                        | (read_half[0] & {DESC_BITS{head_select[3]}})
+                        | (read_half[1] & {DESC_BITS{head_select[4]}})
+                        | (read_half[2] & {DESC_BITS{head_select[5]}})
+                        | (read_half[3] & {DESC_BITS{head_select[6]}});
 
   // Release the head, and read the next one behind its last line while packets remain
   assign dequeue_read_valid = candidate_ready && candidate_more;
