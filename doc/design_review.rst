@@ -6,7 +6,8 @@ plan. Each row below is a fault that they showed with a concrete case, the fix t
 took, and the bench run, assertion or flow run that covers it. Rows S1 to S6 come from a second
 reading of the plan against the requirements. Rows P1 to P4 were found while the design was
 built, and got the same treatment because each changed the architecture or one of its rules.
-Rows P5 and P6 came from the bench and the first routed flow run.
+Rows P5 and P6 came from the bench and the first routed flow run, and row P7 from the grant
+rate of the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,12 @@ Rows P5 and P6 came from the bench and the first routed flow run.
      - Macro clock pins are hung only on nets that a tree buffer drives. The routed run of the
        frozen netlist predates the fix, which takes effect from the next clock-tree run.
      - clock report (insertion_delay), run clock-02
+   * - P7
+     - The single-line traffic of the workload run uses only odd channels, so every head write
+       lands on scheduler-state macro 1. With its one-entry buffer full, a new head and a returned
+       head in one cycle stop the dequeue's link read, and the scheduler grants 940 times per
+       1,000 cycles (run grants-01).
+     - serious
+     - Each writer has a macro of its own with room for every channel, and a flop per channel
+       names the macro with the newest head. A grant reads both macros.
+     - bench run workload (grants_per_kcycle), Murphi model pipeline
