@@ -6,7 +6,8 @@ plan. Each row below is a fault that they showed with a concrete case, the fix t
 took, and the bench run, assertion or flow run that covers it. Rows S1 to S6 come from a second
 reading of the plan against the requirements. Rows P1 to P4 were found while the design was
 built, and got the same treatment because each changed the architecture or one of its rules.
-Rows P5 and P6 came from the bench and the first routed flow run.
+Rows P5 and P6 came from the bench and the first routed flow run, row P7 from the grant
+rate of the workload run, and row P8 from the first full sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -53,9 +54,10 @@ Rows P5 and P6 came from the bench and the first routed flow run.
        one-read, one-write scheduler macro.
      - serious
      - Counts, occupancy and weights are flops. The scheduler-state pair holds only head
-       descriptors, one per channel, and a second writer goes through a one-entry buffer with
-       bypass.
-     - assertion in iarb_scheduler (one request per macro port and cycle)
+       descriptors. New heads go to one macro and returned heads to the other, each macro has
+       room for every channel, and a flop per channel names the macro with the newest head.
+     - bench run workload (grants_per_kcycle); assertion in iarb_scheduler_dequeue (no new and
+       returned head of one channel on one edge)
    * - R6
      - A jumbo packet crosses its channel's threshold and is stopped half-way for ever, and an
        abort rule kills interleaved jumbo packets one after another.
@@ -121,8 +123,8 @@ Rows P5 and P6 came from the bench and the first routed flow run.
      - A head descriptor fills the 32 bits that one 128x64 macro gives each channel, so the
        inverse weight does not fit.
      - serious
-     - One head descriptor per channel across both macros, selected by the channel's low bit.
-       Inverse weights are flops.
+     - A head descriptor takes half of a 64-bit word, and each macro has a half for every
+       channel. Inverse weights are flops.
      - assertion in iarb_scheduler, bench run weights
    * - S3
      - After an rx reset the core sees the cleared write pointer before the reset and reads a
@@ -198,6 +200,25 @@ Rows P5 and P6 came from the bench and the first routed flow run.
        136 fF gave a 631 ps slew and put 682 ps into the root buffer of rx_clk, so every rx_clk
        register saw its clock about 600 ps late (run route-04).
      - moderate
-     - Macro clock pins are hung only on nets that a tree buffer drives. The routed run of the
-       frozen netlist predates the fix, which takes effect from the next clock-tree run.
-     - clock report (insertion_delay), run clock-02
+     - Macro clock pins are to be hung only on nets that a tree buffer drives. A study build with
+       that change gave rx_clk 625 ps at the latest sink (run clock-02), but the change is not in
+       the flow yet, and run route-05 shows the same fault (rx_clk 1,082 ps).
+     - clock report (insertion_delay), runs clock-02 and route-05
+   * - P7
+     - The single-line traffic of the workload run uses only odd channels, so every head write
+       lands on scheduler-state macro 1. With its one-entry buffer full, a new head and a returned
+       head in one cycle stop the dequeue's link read, and the scheduler grants 940 times per
+       1,000 cycles (run grants-01).
+     - serious
+     - Each writer has a macro of its own with room for every channel, and a flop per channel
+       names the macro with the newest head. A grant reads both macros.
+     - bench run workload (grants_per_kcycle), Murphi model pipeline
+   * - P8
+     - The flow's SDC holds scan_en at 0 by case analysis, so repair treats its net as a
+       constant. The net of 25,696 scan-enable pins was never buffered (934.6 ns of slew at
+       sign-off), and hold in shift mode was never repaired (789 endpoints, -329 ps at SS), in
+       run signoff-01.
+     - serious
+     - The flow's SDC is to leave scan_en and test_mode free, so that repair buffers the net and
+       repairs the shift paths, while the sign-off modes keep their case analysis. Not yet done.
+     - sign-off electrical (slew) and slack (hold/shift), run signoff-01
