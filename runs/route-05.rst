@@ -74,8 +74,8 @@ process was stopped, and the file was read back in a fresh OpenROAD session::
 The route stage's antenna report, wire-length report and extraction (``route.spef``, used only by
 the ECO) did not run. ASAP7's technology LEF has no antenna rules, so the check can find nothing on
 this kit. The finish stage no longer runs it (commit 4de1f9b), and the sign-off run's antenna check
-judges the routed database. The routing stage will write its database before any check that
-follows the router.
+judges the routed database. The routing stage now writes its database as soon as the router ends,
+and leaves antennas to the sign-off run.
 
 Finish
 ------
