@@ -73,15 +73,20 @@ Setup on clk_core is the scheduler's stage-1 minimum, as at global route. Hold i
 
 The crossings check failed because the configuration listed no crossing. Entries for the Gray
 write pointer, the FIFO's reset handshake flags, the XOFF stop flags and the two resets were added
-after the run (signoff/iarb.toml), and ``signoff run ... --only crossings`` on the same netlist then
+after the run (signoff/iarb.toml, commit 3ca5b48), and ``signoff run ... --only crossings`` on the same netlist then
 passed, in a folder of its own.
 
 What was not run or not finished
 --------------------------------
 
-At the time of this record the run had not printed routing, ir, clocks, sdc, constrained,
-exceptions, macros, levels, goals, faults or record, since its timing audit of func at SS had run
-for more than 30 minutes on one thread. The project's own checks were run by hand on the same
+The run did not finish within the working session. Its timing audit, on one thread, took 38
+minutes for func at SS (115,823 lines in ``timing/func/SS/audit.tsv``) and had written 56,572 lines
+for shift at SS after 16 minutes, at about 180 lines a minute, when the session ended. So routing,
+ir (VSS), clocks, sdc, constrained, exceptions, macros, levels, goals, faults and record were never
+printed, no verdict line was given, and runs/signoff.csv was not written. The drop of VDD above
+comes from the tool's own log of that check, before its verdict. The make target's loop of own
+checks was stopped with the run's parent shell, so that an RTL change could land while the run went
+on. The project's own checks were run by hand on the same
 final database (``scripts/scan_shift.sh``, ``scripts/power_ratio.sh``, ``make clock-report`` and
 ``make cell-report`` with ``REPORT_STAGE=final``), and their figures stand in the README and in
 signoff/pending.

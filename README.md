@@ -51,7 +51,8 @@ layout in the kit, in grey outline.
 | Utilization | 52% | 52% at floorplan, 63.7% of the core in the final database | cell report, run route-05 |
 
 The sign-off run of route-05 ran `make signoff ROUTE_ANYWAY=1 DRT_END_ITER=0 ECO=0 THREADS=14` on the build of
-that run, which started from an empty build folder. Its lines are in runs/signoff-01.rst.
+that run, which started from an empty build folder. It had not finished when its session ended, so it gave no
+verdict line and eleven checks have no result yet. Its lines are in runs/signoff-01.rst.
 
 Open items with their figures stand in `signoff/pending`, and the runs behind every figure in `runs/`.
 
