@@ -77,11 +77,14 @@ netlist without them.
 | `make signoff` | every stage to GDS, then the sign-off run and the project's own checks |
 | `make model` | the Murphi models (installs Debian's rumur) |
 | `make xstate` | the four-state reset simulation in Icarus |
+| `make layout-image` | draws the GDS into `doc/layout.png` |
 
 The routing stage starts detailed routing only when setup at global route misses by less than 30 ps. `make
 signoff ROUTE_ANYWAY=1` routes a database that misses by more, to bring up the later stages, and `ECO=0` passes
-the routed database to the finish stage without the hold ECO. At 231,036 cells the detailed router needs more than
-the machine's 48 GB (run route-04), so give the machine swap before `make signoff`.
+the routed database to the finish stage without the hold ECO. `DRT_END_ITER=0` ends detailed routing after its
+first iteration, as in run route-05. At 231,036 cells the detailed router needs more than the machine's 48 GB
+(runs route-04 and route-05), so give the machine swap before `make signoff`. Pass the same settings to every
+later make command, since they are part of the stages' stamps.
 
 The tools are the machine's Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
 pytest, and the `signoff` command, which is the project's sign-off: only SIGNOFF PASS is signed off. The ASAP7
