@@ -5,7 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(CORNER) "SS FF"
 source flow/timing_views.tcl
 read_db $flow_dir/place.odb
-read_sdc constraints/func.sdc
+read_flow_sdc
 source $platform/setRC.tcl
 source flow/floorplan_rules.tcl
 set_routing_layers -signal [join $signal_layers -] -clock M4-M7
@@ -46,7 +46,7 @@ puts "cts: tree took [expr {[clock seconds] - $stage_start}] s"
 
 # Time the built trees with the port budgets at their mean arrival
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -67,4 +67,4 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 report_skew_schedule
 
-write_db $flow_dir/cts.odb
+write_db $flow_dir/cts_func.odb

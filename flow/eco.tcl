@@ -6,7 +6,7 @@ set ::env(CORNER) "SS FF"
 set ::clock_tree_built 1
 source flow/timing_views.tcl
 read_db $flow_dir/route.odb
-read_sdc constraints/func.sdc
+read_flow_sdc
 source $platform/setRC.tcl
 source flow/floorplan_rules.tcl
 set_propagated_clock [all_clocks]

@@ -6,7 +6,7 @@ set ::env(CORNER) "SS FF"
 set ::clock_tree_built 1
 source flow/timing_views.tcl
 read_db $flow_dir/cts.odb
-read_sdc constraints/func.sdc
+read_flow_sdc
 source $platform/setRC.tcl
 source flow/floorplan_rules.tcl
 set_propagated_clock [all_clocks]
@@ -69,7 +69,9 @@ repair_design
 if {$setup > -100.0} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
 }
-repair_timing -hold -hold_margin 10
+# The margin covers the 16 ps that hold lost at FF from global routing to
+# the extracted final database in run route-05.
+repair_timing -hold -hold_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/route_congestion_repair.rpt

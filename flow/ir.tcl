@@ -6,7 +6,7 @@ set ::env(CORNER) TT
 source flow/timing_views.tcl
 read_db $flow_dir/$stage.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_flow_sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_propagated_clock [all_clocks]
 

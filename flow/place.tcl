@@ -4,7 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/timing_views.tcl
 read_db $flow_dir/pdn.odb
-read_sdc constraints/func.sdc
+read_flow_sdc
 source $platform/setRC.tcl
 source flow/floorplan_rules.tcl
 set_routing_layers -signal [join $signal_layers -]

@@ -12,7 +12,12 @@ proc tree_nets {root_iterm} {
     if {$net eq "NULL"} continue
     set inst [$driver getInst]
     lassign [$inst getLocation] x y
-    lappend found [list $net "[$inst getName]/[[$driver getMTerm] getName]" $x $y]
+    # Only nets that a tree buffer drives take a macro. The clock mux's own
+    # net, loaded with three FIFO macros' write clocks, slowed the root of
+    # rx_clk by 600 ps (review row P6).
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found [list $net "[$inst getName]/[[$driver getMTerm] getName]" $x $y]
+    }
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
       set buffer [$load getInst]
@@ -95,6 +100,11 @@ set sinks {}
 foreach entry $macro_clocks {
   lassign $entry iterm driver
   lassign [tree_of $driver] clock nets
+  if {![llength $nets]} {
+    puts "skew: no buffered tree net below [[$driver getInst] getName], so [[$iterm getInst] getName] goes back on its driver's net"
+    $iterm connect [$driver getNet]
+    continue
+  }
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set offset [expr {[dict exists $scheduled $name] ? [dict get $scheduled $name] : 0}]
   lappend sinks [list $iterm $nets [expr {[dict get $means $clock] + $offset}]]

@@ -35,3 +35,12 @@ foreach corner $corners {
     read_corner_liberty $corner $lib_dir/$macro.lib
   }
 }
+
+# Read the functional SDC for the flow's own repairs
+# The sign-off modes hold scan_en by case analysis. The flow leaves it free,
+# so that repair buffers its net, which it leaves alone as a constant, and
+# repairs hold on the scan inputs (review row P8).
+proc read_flow_sdc {} {
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+}

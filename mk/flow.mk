@@ -96,8 +96,17 @@ CTS_INPUTS := flow/cts.tcl flow/skew.tcl flow/timing_views.tcl \
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb FORCE
 	$(call stamp,$(FLOW_DIR)/place.odb $(CTS_INPUTS))
 
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
+$(FLOW_DIR)/cts_func.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,cts,$(FLOW_ENV) $(OPENROAD) flow/cts.tcl)
+
+# Hold repair in scan shift mode, across the two trees
+SHIFT_HOLD_INPUTS := flow/shift_hold.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/shift.sdc
+
+$(FLOW_DIR)/shift_hold.stamp: $(FLOW_DIR)/cts_func.odb FORCE
+	$(call stamp,$(FLOW_DIR)/cts_func.odb $(SHIFT_HOLD_INPUTS))
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/shift_hold.stamp
+	$(call run_stage,shift_hold,$(FLOW_ENV) $(OPENROAD) flow/shift_hold.tcl)
 
 # Static IR drop estimate on the built trees
 .PHONY: ir
