@@ -36,12 +36,20 @@ foreach inst [$block getInsts] {
 }
 puts "cts: took [llength $macro_clocks] macro clock pins off the nets"
 
+# Split the clock gates
+source flow/clock_gates.tcl
+
 # Build the trees
+# Gates and registers form one tree with no delay buffers. Only the mux
+# nets are named, so the gated nets get no tree of their own, since each
+# clone drives its registers itself.
 set stage_start [clock seconds]
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
+  -sink_clustering_enable \
+  -no_insertion_delay \
+  -clk_nets {core_clock rx_clock}
 puts "cts: tree took [expr {[clock seconds] - $stage_start}] s"
 
 # Time the built trees with the port budgets at their mean arrival
