@@ -200,10 +200,10 @@ rate of the workload run, and row P8 from the first full sign-off run.
        136 fF gave a 631 ps slew and put 682 ps into the root buffer of rx_clk, so every rx_clk
        register saw its clock about 600 ps late (run route-04).
      - moderate
-     - Macro clock pins are to be hung only on nets that a tree buffer drives. A study build with
-       that change gave rx_clk 625 ps at the latest sink (run clock-02), but the change is not in
-       the flow yet, and run route-05 shows the same fault (rx_clk 1,082 ps).
-     - clock report (insertion_delay), runs clock-02 and route-05
+     - Macro clock pins are hung only on nets that a tree buffer drives (``flow/skew.tcl``,
+       commit 5f1b432). In run route-06 rx_clk reaches its latest register 517 ps after the port
+       at SS after the clock stage, against 1,082 ps in the final database of run route-05.
+     - clock report (insertion_delay), runs clock-02, route-05 and route-06
    * - P7
      - The single-line traffic of the workload run uses only odd channels, so every head write
        lands on scheduler-state macro 1. With its one-entry buffer full, a new head and a returned
@@ -219,6 +219,9 @@ rate of the workload run, and row P8 from the first full sign-off run.
        sign-off), and hold in shift mode was never repaired (789 endpoints, -329 ps at SS), in
        run signoff-01.
      - serious
-     - The flow's SDC is to leave scan_en and test_mode free, so that repair buffers the net and
-       repairs the shift paths, while the sign-off modes keep their case analysis. Not yet done.
-     - sign-off electrical (slew) and slack (hold/shift), run signoff-01
+     - The flow's stages take the case analysis off scan_en (``read_flow_sdc``), so that repair
+       buffers the net and repairs hold on the scan inputs, and a stage of its own repairs hold
+       with the shift SDC, since test_mode selects scan_clk on both trees (commit 5f1b432). Shift
+       hold is +18.5 ps at SS and FF after that stage in run route-06. The net's slew has no
+       sign-off figure yet.
+     - sign-off electrical (slew) and slack (hold/shift), runs signoff-01 and route-06

@@ -13,6 +13,15 @@ reaches GDS, and the hold ECO was left out (`DRT_END_ITER=0 ECO=0`). On the extr
 misses setup by 929 ps at SS and hold by 19 ps. The cell count, three times the plan's, is the cause that the size,
 timing and routing misses share, and run size-02 gives the cuts for the next RTL change.
 
+Run route-06 (commit 5f1b432) takes the head of main with the grants fix and three flow fixes from
+empty through the clock stage, a new shift-mode hold stage and global routing: the flow leaves
+scan_en free so that repair buffers its net, hold is repaired in shift mode too (+18.5 ps at SS
+and FF after that stage), and macro clocks hang only on buffer-driven tree nets (rx_clk 517 ps at
+the latest sink after the clock stage). It had not reached detailed routing at the last
+commit, so the table below still gives run route-05's final figures, with route-06's stage figures
+beside them where they exist. Run clock-03 then took clk_core from 885 to 595 ps at the latest sink
+with clock-gate clones (commit 5cdcd8e, merged at 625d2cc), which no routed run has yet.
+
 ![Routed layout of iarb](doc/layout.png)
 
 The picture is the GDS of run route-05 (`flow/layout_image.py`): M2 to M7 in colour, the 19 macros, which have no
@@ -28,14 +37,14 @@ layout in the kit, in grey outline.
 | Grants, one channel alone | 1000 per 1000 clk_core cycles | 1000 | sign-off bench, run route-05 |
 | EOP to first word | at most 24 clk_core cycles | 18 | sign-off bench, run route-05 |
 | Tag loop | at most 10 clk_core cycles | 7 | sign-off bench, run route-05 |
-| Setup, clk_core | slack 0 at SS, TT and FF | -929 ps at SS, -373 ps at TT, -72 ps at FF (open) | sign-off slack, run route-05 |
+| Setup, clk_core | slack 0 at SS, TT and FF | -929 ps at SS, -373 ps at TT, -72 ps at FF (open); -722.2 ps at SS at global route in run route-06 | sign-off slack, run route-05; flow, run route-06 (commit 5f1b432) |
 | Setup, rx_clk | slack 0 | +5.7 ps at SS | flow final report, run route-05 |
 | Setup, scan_clk | slack 0 | +5,272 ps at SS | flow final report, run route-05 |
 | Hold, func | slack 0 | -19 ps at FF, 118 endpoints; no ECO ran (open) | sign-off slack, run route-05 |
-| Hold, shift | slack 0 | -329 ps at SS, 789 endpoints (open) | sign-off slack, run route-05 |
+| Hold, shift | slack 0 | -329 ps at SS, 789 endpoints (open); +18.5 ps at SS and FF after the shift hold stage of run route-06, before routing | sign-off slack, run route-05; flow, run route-06 (commit 5f1b432) |
 | Recovery | slack 0 | -535 ps at SS on rx_rst_n into clk_core (open) | sign-off slack, run route-05 |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07 |
-| Insertion delay at SS | 350 ps | clk_core 850 ps, rx_clk 1,082 ps at the latest sink (open) | clock report, run route-05 |
+| Insertion delay at SS | 350 ps | clk_core 850 ps, rx_clk 1,082 ps at the latest sink (open); rx_clk 517 ps after the clock stage of run route-06; clk_core 595 ps before hold repair in run clock-03 | clock report, runs route-05, route-06 (commit 5f1b432) and clock-03 (commit 5cdcd8e) |
 | Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew clk_core 262 ps, rx_clk 456 ps at SS; offsets missed by up to 123 ps (open) | clock report, run route-05 |
 | Hold buffers | at most 10% of cell area | 2.7% (11,227 cells, 818 um2) | cell report, run route-05 |
 | Idle power | at most 15% of full load | 49.0%: 24.7 against 50.5 mW of standard cells at TT, an estimate with abstract SRAM views (open) | power ratio, run route-05 |
