@@ -110,10 +110,12 @@ fails.
 What did not work
 -----------------
 
-Three further changes were built together and then separately, each judged by
-the same report. None of them is in the flow, and their scripts are not
-committed.
+The changes below were judged by the same report. None of them is in the
+flow, and their scripts are not committed.
 
+* A BUFx12 root buffer beside each clock mux, on the tree of
+  ``tree_clone``, made clk_core later: 641 ps at the latest sink, mean
+  562 ps, skew 141 ps, and rx_clk 546 ps. Its path was not traced.
 * Leaves of up to 30 sinks (``-sink_clustering_size 30``, diameter 50 um,
   BUFx12 leaves), a BUFx12 root buffer beside each clock mux, and a BUFx12 of
   its own in front of each macro clock pin and each group of 24 scheduled
@@ -140,6 +142,6 @@ across the die, and only the repair at global routing buffers them. The
 clones raise the tree's load in the idle run, which was not measured. The
 sign-off equivalence check has not yet seen the cloned gates.
 
-The next steps follow from the path above: a root buffer at each mux with
-the default clustering, and gates hung a level above their leaf only where
-that level has room for them.
+The next steps follow from the path above: leaves that the H-tree's last
+level reaches without a long wire in the east strip, and gates hung a level
+above their leaf only where that level has room for them.
