@@ -69,9 +69,14 @@ repair_design
 if {$setup > -100.0} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
 }
-# The margin covers the 16 ps that hold lost at FF from global routing to
-# the extracted final database in run route-05.
-repair_timing -hold -hold_margin 30
+# The default margin of 30 ps covers the 16 ps that hold lost at FF from
+# global routing to the extracted final database in run route-05;
+# GRT_HOLD_MARGIN sets another (mk/backend.mk).
+set hold_margin 30
+if {[info exists ::env(GRT_HOLD_MARGIN)]} {
+  set hold_margin $::env(GRT_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/route_congestion_repair.rpt

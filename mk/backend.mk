@@ -23,11 +23,17 @@ gds: $(FLOW_DIR)/final.gds
 # Global routing and repair on its parasitics
 GRT_INPUTS := flow/grt.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc
 
+# GRT_HOLD_MARGIN is the hold margin of the repair on global-route
+# parasitics, in ps. At 30 ps, run route-06 found 26,625 endpoints to repair,
+# about five times those that took the clock stage 77 minutes; a run short of
+# time sets 0 and leaves the misses to the sign-off run.
+GRT_HOLD_MARGIN ?= 30
+
 $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/cts.odb $(GRT_INPUTS))
+	$(call stamp,$(FLOW_DIR)/cts.odb $(GRT_INPUTS),GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN))
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
-	$(call run_stage,grt,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/grt.tcl)
+	$(call run_stage,grt,$(BACKEND_ENV) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) $(BACKEND_OPENROAD) flow/grt.tcl)
 
 # Detailed routing, in a process of its own
 ROUTE_INPUTS := flow/route.tcl flow/floorplan_rules.tcl

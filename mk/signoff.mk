@@ -15,13 +15,17 @@ own-checks: $(OWN_CHECKS)
 
 # Build to GDS, then the sign-off run and the own checks
 # Every check runs even when an earlier one fails, so that one run lists
-# every miss, and the target fails at the end if any did.
+# every miss, and the target fails at the end if any did. The own checks
+# run beside the sign-off run, into a log of their own that is printed
+# when both have ended.
 signoff: gds
 	@status=0; \
+	( own=0; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check REPORT_STAGE=final || { echo "own check $$check: FAIL"; own=1; }; \
+	  done; exit $$own ) > $(BUILD)/own-checks.log 2>&1 & own_pid=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check REPORT_STAGE=final || { echo "own check $$check: FAIL"; status=1; }; \
-	done; \
+	wait $$own_pid || status=1; \
+	cat $(BUILD)/own-checks.log; \
 	exit $$status
 
 .PHONY: picture
