@@ -32,8 +32,54 @@ report_hold "before repair"
 # The margin is twice the clock stage's, since global routing and the
 # router's detours move these paths after this stage and only the
 # functional mode is repaired again there.
+set hold_margin 20.0
+
+# Scan inputs first, in batches
+# Nearly all the endpoints under the margin are scan inputs fed straight
+# from the chain's previous flop: on the clock-gate clones' trees, 6,738 of
+# 25,826 scan inputs were under 20 ps and none was negative, against 144
+# data pins. repair_timing mends one endpoint at a time and took 7,880 s for
+# 7,001 endpoints in run route-06, so each pass here puts one buffer in
+# front of every scan input still under the margin, at that flop, and times
+# the design once. A scan input's setup has the whole scan_clk period.
+set hold_buffer BUFx2_ASAP7_75t_L
+set scan_inputs [get_pins */SI]
+if {[llength $scan_inputs] == 0} {
+  error "shift_hold: no scan inputs found"
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set stage_start [clock seconds]
-repair_timing -hold -hold_margin 20
+set added 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set short {}
+  foreach pin $scan_inputs {
+    if {[get_property $pin slack_min] < $hold_margin} {
+      lappend short $pin
+    }
+  }
+  puts "shift_hold: pass $pass: [llength $short] scan inputs under $hold_margin ps"
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach pin $short {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name shift_hold_$added -net_name shift_hold_net
+    incr added
+  }
+  estimate_parasitics -placement
+}
+puts "shift_hold: $added buffers on scan inputs took [expr {[clock seconds] - $stage_start}] s"
+detailed_placement
+estimate_parasitics -placement
+report_hold "after the scan-input buffers"
+
+# Then the rest, among them the paths between the two trees
+set stage_start [clock seconds]
+repair_timing -hold -hold_margin $hold_margin
 puts "shift_hold: hold repair took [expr {[clock seconds] - $stage_start}] s"
 
 detailed_placement
