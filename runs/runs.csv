@@ -21,3 +21,4 @@ route-05,2026-12-23,38284a4,detailed route,-873.2,-4639109.7,,,,-2.9,0,107296,,2
 signoff-01,2026-12-23,75c966e,sign-off,-929.1,-4889000.0,5.7,0.0,5271.8,-19.2,,,30766,231038
 clock-03,2026-12-23,5cdcd8e,cts,,,,,,,,,,
 route-06,2026-12-23,5f1b432,global route,-722.2,-3658065.7,,,,-61.5,0,,37458,163859
+hold-01,2026-12-23,056d6d0,cts,,,,,,,,,,
