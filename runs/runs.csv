@@ -22,3 +22,4 @@ signoff-01,2026-12-23,75c966e,sign-off,-929.1,-4889000.0,5.7,0.0,5271.8,-19.2,,,
 clock-03,2026-12-23,5cdcd8e,cts,,,,,,,,,,
 route-06,2026-12-23,5f1b432,global route,-722.2,-3658065.7,,,,-61.5,0,,37458,163859
 hold-01,2026-12-23,056d6d0,cts,,,,,,,,,,
+route-07,2026-12-23,86a22dd,final,-726.5,-3887065.7,149.8,0.0,5239.8,-15.8,0,104491,,245153

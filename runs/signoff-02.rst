@@ -1,0 +1,50 @@
+signoff-02: sign-off run on the GDS of run route-07
+===================================================
+
+``make signoff ROUTE_ANYWAY=1 DRT_END_ITER=0 ECO=0 THREADS=14 ROUTE_THREADS=12 GRT_HOLD_MARGIN=0`` in the clean
+clone of run route-07 (commit 86a22dd) went on from the GDS to ``signoff run signoff/iarb.toml -j 14 --record``,
+with the project's own checks beside it. The run started at 18:09 on 2026-12-23. It judges func and shift at SS,
+TT and FF.
+
+The clone lies outside the project's usual folder, so the lock check found no lock to compare and gave N/A; the
+lock is compared by the CI's run and by any run from the project's own folder.
+
+What the tool said
+------------------
+
+The verdicts printed by the last commit, in their order, with the misses (shortened)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 81 s
+   OPEN  size         1 of 2 items passed, 86 s
+           fail cells: 1.6327e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+   PASS  bench        16 of 16 items passed, 193 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 237 s
+   PASS  coverage     3 of 3 items passed, 278 s
+   PASS  equiv        6 of 6 items passed, 782 s
+           note: compared only with scan_en = 0, test_mode = 0
+   PASS  grid         7 of 7 items passed, 886 s
+   PASS  mutants      2 of 2 items passed, 1145 s
+           note: survivor 1 (all): rtl/iarb_link_queue.sv:54: bit 0 of 'index[i]' inverted
+           note: survivor 94 (control): rtl/iarb_reassembly.sv:289: u_reassembly.s1_eop stuck at 0
+           note: survivor 106 (control): rtl/iarb_reassembly.sv:290: '!ctx_previous[0]' stuck at 0
+   PASS  crossings    7 of 7 items passed, 1186 s
+           note: mode shift only shifts scan chains, and was not searched
+
+The three surviving mutants are those of run mutants-02, still without a test that kills them.
+
+Against run signoff-01
+----------------------
+
+Crossings passes now, with the [[crossing]] entries that were added after signoff-01. The size check
+counts 163,270 cells, against 165,350 on the frozen netlist, from the grant fix's RTL; it stays open.
+
+Not yet printed
+---------------
+
+At the last commit the run had not printed gatesim, drc, rtl, power, ir, lvs, placement, parasitics,
+electrical, corners, slack, routing, clocks, sdc, constrained, exceptions, macros, levels, goals, faults or
+record, and the own checks had not ended.

@@ -6,25 +6,24 @@ line buffer, and sends whole packets to the NPU bus in weighted fair order, one 
 clk_core cycle. It is one flat ASAP7 block with 19 SRAM macros, and its SRAM and scheduler-loop paths are to be
 closed with scheduled clock skew.
 
-**The design is not signed off.** The netlist of the RTL freeze (commit 5750f94) was built again from an empty
-build folder in run route-05 (commit 38284a4, finish stage at 75c966e) and taken to a routed database and a GDS.
-Detailed routing was ended after its first iteration with 107,296 router violations, so that one working session
-reaches GDS, and the hold ECO was left out (`DRT_END_ITER=0 ECO=0`). On the extracted final database clk_core
-misses setup by 929 ps at SS and hold by 19 ps. The cell count, three times the plan's, is the cause that the size,
-timing and routing misses share, and run size-02 gives the cuts for the next RTL change.
+**The design is not signed off.** Run route-07 (commit 86a22dd) carried run route-06 (commit 5f1b432) on from its
+clock stage, in the same clean clone, to a routed database and a GDS, with the global-route hold repair at 0 ps of
+margin, detailed routing ended after its first iteration with 104,491 router violations, and no hold ECO
+(`GRT_HOLD_MARGIN=0 DRT_END_ITER=0 ECO=0`), so that one working session reaches GDS and a sign-off run. On its
+extracted final database clk_core misses setup by 726.5 ps at SS and hold by 15.8 ps at FF, and shift hold misses
+by 15.1 ps at SS. Its sign-off run, signoff-02, is recorded in runs/signoff-02.rst as far as it had gone at the
+last commit. The cell count, three times the plan's, is the cause that the size, timing and routing misses share,
+and run size-02 gives the cuts for the next RTL change.
 
-Run route-06 (commit 5f1b432) takes the head of main with the grants fix and three flow fixes from
-empty through the clock stage, a new shift-mode hold stage and global routing: the flow leaves
-scan_en free so that repair buffers its net, hold is repaired in shift mode too (+18.5 ps at SS
-and FF after that stage), and macro clocks hang only on buffer-driven tree nets (rx_clk 517 ps at
-the latest sink after the clock stage). It had not reached detailed routing at the last
-commit, so the table below still gives run route-05's final figures, with route-06's stage figures
-beside them where they exist. Run clock-03 then took clk_core from 885 to 595 ps at the latest sink
-with clock-gate clones (commit 5cdcd8e, merged at 625d2cc), which no routed run has yet.
+Run hold-01 cut the two hold repairs that took three and a half hours of the flow: the clock-gate clones of run
+clock-03 (commit 5cdcd8e) take the clock stage's hold repair from 4,616 to 645 s, and buffering the scan inputs
+under the margin in batches (commit 056d6d0) takes the shift hold stage from 7,880 s to about 11 minutes. Run
+route-08, the head of main with both, reached global routing with hold at -22.9 ps before repair (78 endpoints,
+519 s of repair) and setup at -709.6 ps; no routed figure of it is in this README yet.
 
 ![Routed layout of iarb](doc/layout.png)
 
-The picture is the GDS of run route-05 (`flow/layout_image.py`): M2 to M7 in colour, the 19 macros, which have no
+The picture is the GDS of run route-07 (`flow/layout_image.py`): M2 to M7 in colour, the 19 macros, which have no
 layout in the kit, in grey outline.
 
 ## Targets and results
@@ -37,11 +36,11 @@ layout in the kit, in grey outline.
 | Grants, one channel alone | 1000 per 1000 clk_core cycles | 1000 | sign-off bench, run route-05 |
 | EOP to first word | at most 24 clk_core cycles | 18 | sign-off bench, run route-05 |
 | Tag loop | at most 10 clk_core cycles | 7 | sign-off bench, run route-05 |
-| Setup, clk_core | slack 0 at SS, TT and FF | -929 ps at SS, -373 ps at TT, -72 ps at FF (open); -722.2 ps at SS at global route in run route-06 | sign-off slack, run route-05; flow, run route-06 (commit 5f1b432) |
-| Setup, rx_clk | slack 0 | +5.7 ps at SS | flow final report, run route-05 |
-| Setup, scan_clk | slack 0 | +5,272 ps at SS | flow final report, run route-05 |
-| Hold, func | slack 0 | -19 ps at FF, 118 endpoints; no ECO ran (open) | sign-off slack, run route-05 |
-| Hold, shift | slack 0 | -329 ps at SS, 789 endpoints (open); +18.5 ps at SS and FF after the shift hold stage of run route-06, before routing | sign-off slack, run route-05; flow, run route-06 (commit 5f1b432) |
+| Setup, clk_core | slack 0 at SS, TT and FF | -726.5 ps at SS, 9,915 endpoints (open); -929 ps at SS, -373 ps at TT, -72 ps at FF in run route-05 | flow final report, run route-07 (commit 86a22dd); sign-off slack, run route-05 |
+| Setup, rx_clk | slack 0 | +149.8 ps at SS | flow final report, run route-07 |
+| Setup, scan_clk | slack 0 | +5,239.8 ps at SS | flow final report, run route-07 |
+| Hold, func | slack 0 | -15.8 ps at FF, 85 endpoints on clk_core; rx_clk -2.7 ps at SS; no ECO ran (open) | flow final report, run route-07 |
+| Hold, shift | slack 0 | -15.1 ps at SS (1 endpoint), -7.9 ps at FF (3) (open); -329 ps at SS in run route-05 | flow final report, run route-07; sign-off slack, run route-05 |
 | Recovery | slack 0 | -535 ps at SS on rx_rst_n into clk_core (open) | sign-off slack, run route-05 |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07 |
 | Insertion delay at SS | 350 ps | clk_core 850 ps, rx_clk 1,082 ps at the latest sink (open); rx_clk 517 ps after the clock stage of run route-06; clk_core 595 ps before hold repair in run clock-03 | clock report, runs route-05, route-06 (commit 5f1b432) and clock-03 (commit 5cdcd8e) |
@@ -50,18 +49,18 @@ layout in the kit, in grey outline.
 | Idle power | at most 15% of full load | 49.0%: 24.7 against 50.5 mW of standard cells at TT, an estimate with abstract SRAM views (open) | power ratio, run route-05 |
 | SLVT cells | at most 35% | 0% (LVT and RVT only) | cell report, run route-05 |
 | Static IR drop | 2% per rail | VDD 8.96% (62.7 mV) on a layout whose dirty routing shorts VDD to VSS (open) | sign-off ir, run route-05 |
-| Router and DRC | none | 107,296 router violations after one iteration; 13 deck rules broken in 157 sampled windows; 6,158 shorts (open) | run route-05 |
-| Cells | about 50,000; the size check allows 150,000 | 165,350 after synthesis, buffers and ties aside (open), 231,038 in the final database | sign-off size and cell report, run route-05 |
+| Router and DRC | none | 104,491 router violations after one iteration, 14,824 of them shorts (open); 13 deck rules broken in 157 sampled windows and 6,158 shorts in run route-05 | run route-07; sign-off drc and lvs, run route-05 |
+| Cells | about 50,000; the size check allows 150,000 | 163,270 after synthesis, buffers and ties aside (open) | sign-off size, run signoff-02 (commit 86a22dd) |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off mutants, run route-05 |
 | Gate-level bench | passes on the synthesized and final netlists | 22 of 22 | sign-off gatesim, run route-05 |
 | Equivalence | final netlist equal to the synthesized one and the RTL | proved (equiv 6 of 6, rtl 6 of 6) | sign-off, run route-05 |
 | Scan shift | every chain, balanced within 10% | all 16 chains of the final netlist shift; 33.7% apart (open) | scan shift, run route-05 |
 | Coverage, lines and branches | 90% each | 99.60% of lines, 97.99% of branches, no exclusions | sign-off coverage, run route-05 |
-| Utilization | 52% | 52% at floorplan, 63.7% of the core in the final database | cell report, run route-05 |
+| Utilization | 52% | 52% at floorplan, 66% of the core in the final database (47,770 um2) | finish stage, run route-07 |
 
-The sign-off run of route-05 ran `make signoff ROUTE_ANYWAY=1 DRT_END_ITER=0 ECO=0 THREADS=14` on the build of
-that run, which started from an empty build folder. It had not finished when its session ended, so it gave no
-verdict line and eleven checks have no result yet. Its lines are in runs/signoff-01.rst.
+The sign-off run of route-07 is `make signoff ROUTE_ANYWAY=1 DRT_END_ITER=0 ECO=0 THREADS=14 ROUTE_THREADS=12
+GRT_HOLD_MARGIN=0` in the clean clone of that run (runs/signoff-02.rst). The run of route-05 (runs/signoff-01.rst)
+did not finish in its session, and its figures stand in the table where signoff-02 has none yet.
 
 Open items with their figures stand in `signoff/pending`, and the runs behind every figure in `runs/`.
 
@@ -91,8 +90,9 @@ netlist without them.
 The routing stage starts detailed routing only when setup at global route misses by less than 30 ps. `make
 signoff ROUTE_ANYWAY=1` routes a database that misses by more, to bring up the later stages, and `ECO=0` passes
 the routed database to the finish stage without the hold ECO. `DRT_END_ITER=0` ends detailed routing after its
-first iteration, as in run route-05. At 231,036 cells the detailed router needs more than the machine's 48 GB
-(runs route-04 and route-05), so give the machine swap before `make signoff`. Pass the same settings to every
+first iteration, as in runs route-05 and route-07, and `GRT_HOLD_MARGIN=0` sets the hold margin of the
+global-route repair (30 ps unless set). One router iteration peaks at 47 GB at twelve threads (run route-07), so
+give the machine swap before `make signoff`. Pass the same settings to every
 later make command, since they are part of the stages' stamps.
 
 The tools are the machine's Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
