@@ -92,7 +92,7 @@ Diagnosis
 
 Hold: the global-route repair at 0 ps of margin left -0.7 ps, and routing and extraction took
 func hold at FF to -15.8 ps (85 endpoints, the NPU output registers among them), as run route-05
-lost 16 ps. Shift hold lost 33 ps on the scheduler's outer_key scan steps from the 18.5 ps that the
+lost 16 ps. Shift hold lost 34 ps on the scheduler's outer_key scan steps from the 18.5 ps that the
 shift stage left. A margin at global route, or the ECO stage, is what covers that loss; this run had
 time for neither.
 

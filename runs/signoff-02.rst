@@ -40,7 +40,8 @@ Against run signoff-01
 ----------------------
 
 Crossings passes now, with the [[crossing]] entries that were added after signoff-01. The size check
-counts 163,270 cells, against 165,350 on the frozen netlist, from the grant fix's RTL; it stays open.
+counts 163,270 cells on the RTL of commit 5f1b432, which has the grants fix, against 165,350 on the frozen
+netlist; it stays open.
 
 Not yet printed
 ---------------
