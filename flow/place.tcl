@@ -24,6 +24,14 @@ puts "place: global placement took [expr {[clock seconds] - $stage_start}] s"
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
+# One tie cell for each constant pin, beside it
+# Synthesis maps every constant to one TIEHI and one TIELO (hilomap
+# -singleton), whose nets then cross the die: the TIEHI that holds the reset
+# synchronizers' RESETN high had 21.5 ns of slew at SS in run route-07. On
+# the placed database of commit 056d6d0 this gives 712 TIEHI and 89 TIELO.
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+
 # Buffer the ports and repair slew, load and fanout
 set stage_start [clock seconds]
 buffer_ports -inputs -outputs
