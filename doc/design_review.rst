@@ -222,6 +222,9 @@ rate of the workload run, and row P8 from the first full sign-off run.
      - The flow's stages take the case analysis off scan_en (``read_flow_sdc``), so that repair
        buffers the net and repairs hold on the scan inputs, and a stage of its own repairs hold
        with the shift SDC, since test_mode selects scan_clk on both trees (commit 5f1b432). Shift
-       hold is +18.5 ps at SS and FF after that stage in run route-06. The net's slew has no
-       sign-off figure yet.
-     - sign-off electrical (slew) and slack (hold/shift), runs signoff-01 and route-06
+       hold is +18.5 ps at SS and FF after that stage in run route-06, and -15.1 ps at SS (one
+       endpoint) on the extracted final database of run route-07, where the flow's final report
+       has no scan-enable pin over the slew limit. The stage buffers scan inputs in batches
+       since commit 056d6d0 (run hold-01). Sign-off's own figures for both are pending.
+     - sign-off electrical (slew) and slack (hold/shift), runs signoff-01, route-06, route-07
+       and hold-01
