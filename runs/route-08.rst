@@ -25,7 +25,8 @@ Stage times::
    flow: grt took 1895 s
 
 Against run route-07, whose flow of commit 5f1b432 took 5,749 s in the clock stage, 7,880 s in the
-shift hold stage and 5,546 s in global routing.
+shift hold stage and 5,546 s in global routing: synthesis to global routing took 5,573 s here
+against 20,673 s.
 
 Global routing and its repair::
 
