@@ -54,5 +54,7 @@ route-07, and -709.6 ps after it against -690.2 ps.
 Not yet run
 -----------
 
-At the last commit the router's first iteration was running; finish, the final timing and a sign-off run
-on this database had not run.
+The router's first iteration was stopped at 19:03, at 50% with 41,139 violations after about 90
+minutes, because with sign-off run signoff-02 and a CI check beside it the machine had 40 of its 63 GB
+of swap in use, and signoff-02 came first. Detailed routing, finish, the final timing and a sign-off
+run on this database have not run; the build folder keeps ``grt.odb`` for a later session.
