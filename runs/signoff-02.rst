@@ -33,11 +33,20 @@ The verdicts printed by the last commit, in their order, with the misses (shorte
            note: survivor 106 (control): rtl/iarb_reassembly.sv:290: '!ctx_previous[0]' stuck at 0
    PASS  crossings    7 of 7 items passed, 1186 s
            note: mode shift only shifts scan chains, and was not searched
+   PASS  gatesim      22 of 22 items passed, 1673 s
+   OPEN  lvs          6 of 7 items passed, 3116 s
+           fail shorts: 6784 shorts: VDD to VSS to _000116_ to _000134_, rx_data[121] to rx_data[122],
+                net86516 to npu_data[158], net67788 to rx_data[437], net77655 to rx_data[498] and 6779 more
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no
+                 device was extracted
 
 The three surviving mutants are those of run mutants-02, still without a test that kills them.
 
 Against run signoff-01
 ----------------------
+
+The 6,784 shorts (6,158 in signoff-01) follow from the router's 14,824 shorts after its one
+iteration (run route-07); one of them joins VDD to VSS.
 
 Crossings passes now, with the [[crossing]] entries that were added after signoff-01. The size check
 counts 163,270 cells on the RTL of commit 5f1b432, which has the grants fix, against 165,350 on the frozen
@@ -46,6 +55,6 @@ netlist; it stays open.
 Not yet printed
 ---------------
 
-At the last commit the run had not printed gatesim, drc, rtl, power, ir, lvs, placement, parasitics,
+At the last commit the run had not printed drc, rtl, power, ir, placement, parasitics,
 electrical, corners, slack, routing, clocks, sdc, constrained, exceptions, macros, levels, goals, faults or
 record, and the own checks had not ended.
