@@ -39,6 +39,17 @@ The verdicts printed by the last commit, in their order, with the misses (shorte
                 net86516 to npu_data[158], net67788 to rx_data[437], net77655 to rx_data[498] and 6779 more
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no
                  device was extracted
+   OPEN  drc          3 of 20 items passed, 3667 s
+           fail rule/M4.S.2: 421 of 'Min. horizontal spacing between M4 : 40nm'
+           fail rule/M4.AUX.3: 143 of 'M4 may not bend'
+           fail rule/M4.S.1: 125 of 'Min. vertical spacing between M4 : 24nm'
+           fail rule/M5.S.2: 22 of 'Min. vertical spacing between M5 : 40nm'
+           fail rule/M6.AUX.3: 10, M3.S.6: 9, M2.S.6: 6, M7.AUX.3: 6, M6.S.1: 4, M7.S.2: 2, V1.S.3: 1,
+                V3.S.1: 1, and 5 more in report.json
+           note: the deck ran on 157 of the die's 782 windows; --seed draws others
+           note: 54447 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  rtl          6 of 6 items passed, 3696 s
+   PASS  placement    4 of 4 items passed, 3950 s
 
 The three surviving mutants are those of run mutants-02, still without a test that kills them.
 
@@ -46,7 +57,9 @@ Against run signoff-01
 ----------------------
 
 The 6,784 shorts (6,158 in signoff-01) follow from the router's 14,824 shorts after its one
-iteration (run route-07); one of them joins VDD to VSS.
+iteration (run route-07); one of them joins VDD to VSS. The deck finds 17 rules broken that stock blocks
+keep, against 13 in signoff-01, in the same 157 windows, the most on M4 (spacing and bends), where the
+router's one iteration left its violations.
 
 Crossings passes now, with the [[crossing]] entries that were added after signoff-01. The size check
 counts 163,270 cells on the RTL of commit 5f1b432, which has the grants fix, against 165,350 on the frozen
@@ -55,6 +68,6 @@ netlist; it stays open.
 Not yet printed
 ---------------
 
-At the last commit the run had not printed drc, rtl, power, ir, placement, parasitics,
+At the last commit the run had not printed power, ir, parasitics,
 electrical, corners, slack, routing, clocks, sdc, constrained, exceptions, macros, levels, goals, faults or
 record, and the own checks had not ended.

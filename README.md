@@ -49,7 +49,7 @@ layout in the kit, in grey outline.
 | Idle power | at most 15% of full load | 49.0%: 24.7 against 50.5 mW of standard cells at TT, an estimate with abstract SRAM views (open) | power ratio, run route-05 |
 | SLVT cells | at most 35% | 0% (LVT and RVT only) | cell report, run route-05 |
 | Static IR drop | 2% per rail | VDD 8.96% (62.7 mV) on a layout whose dirty routing shorts VDD to VSS (open) | sign-off ir, run route-05 |
-| Router and DRC | none | 104,491 router violations after one iteration, 14,824 of them shorts, and 6,784 shorts in the GDS, VDD to VSS among them (open); 13 deck rules broken in 157 sampled windows in run route-05 | run route-07, sign-off lvs of run signoff-02; sign-off drc, run route-05 |
+| Router and DRC | none | 104,491 router violations after one iteration, 14,824 of them shorts; 17 deck rules broken in 157 sampled windows (M4.S.2 421 markers); 6,784 shorts in the GDS, VDD to VSS among them (open) | run route-07; sign-off drc and lvs, run signoff-02 (commit 86a22dd) |
 | Cells | about 50,000; the size check allows 150,000 | 163,270 after synthesis, buffers and ties aside (open) | sign-off size, run signoff-02 (commit 86a22dd) |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (the three survivors of run mutants-02) | sign-off mutants, run signoff-02 |
 | Gate-level bench | passes on the synthesized and final netlists | 22 of 22 | sign-off gatesim, run signoff-02 (commit 86a22dd) |
