@@ -50,6 +50,30 @@ The verdicts printed by the last commit, in their order, with the misses (shorte
            note: 54447 markers lie in 18 rules that stock blocks break too, and are not judged
    PASS  rtl          6 of 6 items passed, 3696 s
    PASS  placement    4 of 4 items passed, 3950 s
+   PASS  macros       19 of 19 items passed, 8275 s
+
+The timer's own reports, read from ``timing/MODE/CORNER/*.rpt`` of the run's folder at 20:49, after
+the six views had been written and before the run judged them (so these are report figures, not
+verdicts)::
+
+   view        worst setup   worst hold   pins over slew   pins over capacitance
+   func SS     -726.5 ps     -7.2 ps      316              2
+   func TT     -184.2 ps     -2.5 ps       84              2
+   func FF      +26.9 ps    -15.8 ps      133              2
+   shift SS    +195.2 ps     -9.9 ps      316              2
+   shift TT    +418.6 ps     -2.5 ps       84              2
+   shift FF    +542.5 ps    -15.8 ps      133              2
+
+   -0.7265 u_scheduler.g_tags[1].u_tags.tags[64]_reg to u_scheduler.best_key[28]_reg (func SS)
+   -0.3023 core_rst_n to u_core_reset_sync.first_stage_reg (func SS, the reset's max_delay path)
+   u_core_reset_to_rx.reset_reg/RESETN  0.320000  21.519884  -21.199883 (VIOLATED) (max slew, SS)
+   func FF hold: u_issue.u_output.g_skid[1].entry_data[109]_reg to u_issue.u_output.out_data[109]_reg
+   shift SS hold: scan_in[6] to u_scheduler.g_tags[13].u_tags.tags[36]_reg
+
+The sign-off timer's clk_core setup at SS equals the flow's final report (-726.5 ps) and its func
+hold at FF the flow's (-15.8 ps). The reset path is 302 ps late at SS, against 535 ps in signoff-01.
+The worst shift hold is now the scan_in port into its chain's first flop, which the port's input
+delay sets, no longer the XOFF stop flags.
 
 The three surviving mutants are those of run mutants-02, still without a test that kills them.
 
@@ -68,6 +92,8 @@ netlist; it stays open.
 Not yet printed
 ---------------
 
-At the last commit the run had not printed power, ir, parasitics,
-electrical, corners, slack, routing, clocks, sdc, constrained, exceptions, macros, levels, goals, faults or
-record, and the own checks had not ended.
+At the last commit, 20:50, the run had not printed power, ir, parasitics,
+electrical, corners, slack, routing, clocks, sdc, constrained, exceptions, levels, goals, faults or
+record, and the own checks had not ended. The working session ends at 21:25, which stops the run, so
+those checks have no verdict from this run, runs/signoff.csv was not written, and the issue's sign-off
+stays open (signoff/pending, row signoff-run).

@@ -36,12 +36,12 @@ layout in the kit, in grey outline.
 | Grants, one channel alone | 1000 per 1000 clk_core cycles | 1000 | sign-off bench, run route-05 |
 | EOP to first word | at most 24 clk_core cycles | 18 | sign-off bench, run route-05 |
 | Tag loop | at most 10 clk_core cycles | 7 | sign-off bench, run route-05 |
-| Setup, clk_core | slack 0 at SS, TT and FF | -726.5 ps at SS, 9,915 endpoints (open); -929 ps at SS, -373 ps at TT, -72 ps at FF in run route-05 | flow final report, run route-07 (commit 86a22dd); sign-off slack, run route-05 |
+| Setup, clk_core | slack 0 at SS, TT and FF | -726.5 ps at SS, -184.2 ps at TT, +26.9 ps at FF (open) | sign-off timer's reports, run signoff-02 (commit 86a22dd), before its verdict; flow final report, run route-07 |
 | Setup, rx_clk | slack 0 | +149.8 ps at SS | flow final report, run route-07 |
 | Setup, scan_clk | slack 0 | +5,239.8 ps at SS | flow final report, run route-07 |
-| Hold, func | slack 0 | -15.8 ps at FF, 85 endpoints on clk_core; rx_clk -2.7 ps at SS; no ECO ran (open) | flow final report, run route-07 |
-| Hold, shift | slack 0 | -15.1 ps at SS (1 endpoint), -7.9 ps at FF (3) (open); -329 ps at SS in run route-05 | flow final report, run route-07; sign-off slack, run route-05 |
-| Recovery | slack 0 | -535 ps at SS on rx_rst_n into clk_core (open) | sign-off slack, run route-05 |
+| Hold, func | slack 0 | -15.8 ps at FF, -7.2 ps at SS, -2.5 ps at TT; no ECO ran (open) | sign-off timer's reports, run signoff-02, before its verdict |
+| Hold, shift | slack 0 | -9.9 ps at SS, -15.8 ps at FF, worst on scan_in into its chain (open); -329 ps at SS in run route-05 | sign-off timer's reports, run signoff-02, before its verdict; sign-off slack, run route-05 |
+| Recovery | slack 0 | the reset's max_delay path from core_rst_n 302 ps late at SS (open); -535 ps in run route-05 | sign-off timer's reports, run signoff-02, before its verdict; sign-off slack, run route-05 |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07 |
 | Insertion delay at SS | 350 ps | clk_core 850 ps, rx_clk 1,082 ps at the latest sink (open); rx_clk 517 ps after the clock stage of run route-06; clk_core 595 ps before hold repair in run clock-03 | clock report, runs route-05, route-06 (commit 5f1b432) and clock-03 (commit 5cdcd8e) |
 | Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew clk_core 262 ps, rx_clk 456 ps at SS; offsets missed by up to 123 ps (open) | clock report, run route-05 |
