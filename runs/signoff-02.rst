@@ -16,7 +16,7 @@ The verdicts printed by the last commit, in their order, with the misses (shorte
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock to compare beside the clone; the line is shortened here)
    PASS  design       14 of 14 items passed, 81 s
    OPEN  size         1 of 2 items passed, 86 s
            fail cells: 1.6327e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
