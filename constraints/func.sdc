@@ -58,18 +58,26 @@ set_output_delay {*}$core_outside -max 555 $npu_outputs
 set_output_delay {*}$core_outside -min 0 $npu_outputs
 
 # Scan ports
-# Chain 0 holds the rx_clk flops and chains 1 to 15 the clk_core flops, so
-# each pair of scan ports is timed on its chain's clock at 40% of its period.
+# Each scan port is timed at 40% of the period of the flop's clock behind
+# it. Chain 0 begins with the rx_clk flops and ends, like chains 1 to 15, on
+# clk_core flops.
 set_input_delay {*}$rx_outside -max 471 [get_ports {scan_in[0]}]
 set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$rx_outside -max 471 [get_ports {scan_out[0]}]
-set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[0]}]
 set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$core_outside -max 445 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 445 $core_scan_outputs
-set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_output_delay {*}$core_outside -max 445 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# Lockup latch of chain 0
+# The latch is clocked by rx_clk and drives only the SI pin of a clk_core
+# scan flop, which this mode never selects. The timer still checks SI, so
+# the path is bounded like a crossing and carries no hold check. The latch
+# is added when the chains are stitched, after the placement stage has read
+# this file, so that stage warns that the pin is not found and drops both
+# lines.
+set_max_delay 1111 -ignore_clock_latency -through [get_pins {scan_lockup_0_rx_clk/Q}]
+set_false_path -hold -through [get_pins {scan_lockup_0_rx_clk/Q}]
 
 # Resets
 # The resets are asserted asynchronously and released through the reset

@@ -38,6 +38,10 @@ set macro_halo 2.0
 set signal_layers {M2 M7}
 
 # Scan chains, numbered from scan_in[0] in this order of clocks
+# rx_clk has too few flops for a chain of its own length, so chain 0 takes
+# every rx_clk flop and then, behind a lockup latch, the clk_core flops
+# nearest to its end, until it is as long as the others.
 set scan_chains 16
-set scan_chains_by_clock {rx_clk 1 clk_core 15}
+set scan_chains_by_clock {{rx_clk clk_core} 1 clk_core 15}
 set scan_balance 0.10
+set scan_lockup_latch DLLx1_ASAP7_75t_L

@@ -39,11 +39,15 @@ proc domain_flops {port} {
 }
 
 set domains [dict create rx_clk [domain_flops rx_clk] clk_core [domain_flops clk_core]]
+set total 0
 dict for {clock flops} $domains {
-  puts "scan: $clock has [llength $flops] scan flops in [dict get $scan_chains_by_clock $clock] chains"
+  puts "scan: $clock has [llength $flops] scan flops"
+  incr total [llength $flops]
 }
+set target [expr {round(double($total) / $scan_chains)}]
+puts "scan: $total scan flops make $scan_chains chains of about $target"
 
-# Order each domain's flops into chains by clock group and location
+# Order flops into chains by clock group and location
 # Flops are grouped by the net on their clock pin, which is a clock gate's
 # output or the domain's ungated root, so that after the tree is built a
 # chain crosses from one subtree to another only where one group ends.
@@ -71,11 +75,9 @@ proc serpentine {entries strips} {
   return $order
 }
 
-set chains {}
-set chain_clocks {}
-foreach {clock count} $scan_chains_by_clock {
+proc order_flops {flops strips} {
   set groups [dict create]
-  foreach flop [dict get $domains $clock] {
+  foreach flop $flops {
     dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
   }
   set centres {}
@@ -94,32 +96,96 @@ foreach {clock count} $scan_chains_by_clock {
     lappend centres [list [expr {$sum_x / $size}] [expr {$sum_y / $size}] $inside]
   }
   set ordered {}
-  foreach inside [serpentine $centres [expr {2 * $count}]] {
+  foreach inside [serpentine $centres $strips] {
     lappend ordered {*}$inside
   }
-  puts "scan: $clock has [dict size $groups] clock groups"
+  return $ordered
+}
+
+# Keep a synchronizer's first stage off the end of a chain or segment
+# Move the last flop that is no first stage to the end.
+proc end_off_first_stage {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *first_stage* [[lindex $order $index] getName]]} break
+  }
+  if {$index < 0} {
+    return $order
+  }
+  return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+}
+
+# Build the chains of each entry of the rules
+# A chain of several clocks takes every flop of each clock but the last, in
+# segments, and fills up with the flops of the last clock that lie nearest to
+# the end of the segment before. chain_lockups holds, for each chain, the
+# last flop of every segment that a lockup latch follows.
+set chains {}
+set chain_clocks {}
+set chain_lockups {}
+set taken [dict create]
+foreach {clocks count} $scan_chains_by_clock {
+  if {[llength $clocks] > 1} {
+    if {$count != 1} {
+      error "scan: a chain of clocks $clocks must stand alone, not $count times"
+    }
+    set order {}
+    set lockups {}
+    foreach clock [lrange $clocks 0 end-1] {
+      set segment [end_off_first_stage [order_flops [dict get $domains $clock] 2]]
+      foreach flop $segment {
+        dict set taken $flop 1
+      }
+      lappend order {*}$segment
+      lappend lockups [lindex $segment end]
+    }
+    lassign [[lindex $order end] getLocation] end_x end_y
+    set distances {}
+    foreach flop [dict get $domains [lindex $clocks end]] {
+      lassign [$flop getLocation] x y
+      lappend distances [list [expr {abs($x - $end_x) + abs($y - $end_y)}] $flop]
+    }
+    set fill {}
+    foreach entry [lrange [lsort -integer -index 0 $distances] 0 [expr {$target - [llength $order] - 1}]] {
+      lappend fill [lindex $entry 1]
+      dict set taken [lindex $entry 1] 1
+    }
+    lappend order {*}[order_flops $fill 2]
+    lappend chains [end_off_first_stage $order]
+    lappend chain_clocks $clocks
+    lappend chain_lockups $lockups
+    puts "scan: chain [expr {[llength $chains] - 1}] holds [llength $order] flops of $clocks, [llength $fill] of them [lindex $clocks end]"
+    continue
+  }
+
+  set pool {}
+  foreach flop [dict get $domains $clocks] {
+    if {![dict exists $taken $flop]} {
+      lappend pool $flop
+    }
+  }
+  set ordered [order_flops $pool [expr {2 * $count}]]
   set size [llength $ordered]
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $size / $count}]
     set last [expr {($chain + 1) * $size / $count - 1}]
-    set order [lrange $ordered $first $last]
-
-    # Keep a synchronizer's first stage off the end of the chain
-    # Move the last flop that is no first stage to the end.
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      if {![string match *first_stage* [[lindex $order $index] getName]]} break
-    }
-    if {$index >= 0} {
-      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-    }
-    lappend chains $order
-    lappend chain_clocks $clock
+    lappend chains [end_off_first_stage [lrange $ordered $first $last]]
+    lappend chain_clocks $clocks
+    lappend chain_lockups {}
   }
+}
+if {[llength $chains] != $scan_chains} {
+  error "scan: the rules give [llength $chains] chains, not $scan_chains"
 }
 
 # Stitch scan_in through each chain to scan_out
+# A lockup latch follows the last flop of a segment, on that flop's own clock
+# net, and opens while the clock is low. The next domain's first flop then
+# takes the bit half a scan_clk period after its launch, which covers the
+# skew between the two trees in shift. The latch is placed on the flop and
+# legalized with the rest.
+set latch_master [[ord::get_db] findMaster $scan_lockup_latch]
 set index 0
-foreach order $chains {
+foreach order $chains clocks $chain_clocks lockups $chain_lockups {
   set in_port [$block findBTerm "scan_in\[$index\]"]
   set previous [$in_port getNet]
   if {$previous eq "NULL"} {
@@ -131,6 +197,20 @@ foreach order $chains {
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$flop findITerm QN] getNet]
+    if {$flop ni $lockups} continue
+
+    # Put a lockup latch behind the segment's last flop
+    set launch [lindex $clocks [lsearch -exact $lockups $flop]]
+    set latch [odb::dbInst_create $block $latch_master "scan_lockup_${index}_$launch"]
+    [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+    [$latch findITerm D] connect $previous
+    set previous [odb::dbNet_create $block "scan_lockup_${index}_${launch}_q"]
+    [$latch findITerm Q] connect $previous
+    lassign [$flop getLocation] x y
+    $latch setOrient [$flop getOrient]
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    puts "scan: chain $index: [$latch getName] after [$flop getName] on [[[$flop findITerm CLK] getNet] getName]"
   }
 
   # Move scan_out from its tie to the chain's last QN
@@ -157,10 +237,12 @@ foreach order $chains {
 
 # Describe and report the chains
 set description [open $::env(FLOW_DIR)/scan_chains.tsv w]
-puts $description [join {chain clock length first last} \t]
+puts $description [join {chain clock length first last lockups} \t]
 set chain 0
-foreach order $chains clock $chain_clocks {
-  puts $description [join [list $chain $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]] \t]
+foreach order $chains clocks $chain_clocks {
+  set latches [lmap clock [lrange $clocks 0 end-1] {string cat scan_lockup_${chain}_$clock}]
+  puts $description [join [list $chain [join $clocks ,] [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName] \
+    [expr {[llength $latches] ? [join $latches ,] : "-"}]] \t]
   incr chain
 }
 close $description

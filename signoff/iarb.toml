@@ -35,6 +35,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are swapped in and stitched after floorplan"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0_rx_clk"]
+reason = "lockup latch between the rx_clk and clk_core segments of scan chain 0, on the last rx_clk flop's clock and open while it is low, so that the first clk_core flop takes each bit half a scan_clk period after its launch"
+
 # Clock-domain crossings
 # clk_core and rx_clk are asynchronous, and every signal between them passes
 # a two-flop synchronizer. The FIFO's words cross inside its macro, released
