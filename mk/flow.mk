@@ -114,8 +114,9 @@ ir: $(FLOW_DIR)/cts.odb
 	$(call run_stage,ir,$(FLOW_ENV) STAGE=cts $(OPENROAD) flow/ir.tcl)
 
 # Floorplan and scan rules
-check-floorplan: $(FLOW_DIR)/place.odb
-	$(FLOW_ENV) STAGE=place RULES=$(CHECK_RULES) $(OPENROAD) scripts/check_floorplan.tcl
+CHECK_STAGE ?= place
+check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	$(FLOW_ENV) STAGE=$(CHECK_STAGE) RULES=$(CHECK_RULES) $(OPENROAD) scripts/check_floorplan.tcl
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

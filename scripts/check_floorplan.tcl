@@ -238,7 +238,8 @@ foreach clock {clk_core rx_clk} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] || [string match DFF* $master] || [[$inst getMaster] isBlock]} {
+      if {[string match SDFH* $master] || [string match DFF* $master] || [string match DLL* $master]
+          || [[$inst getMaster] isBlock]} {
         if {[[$iterm getMTerm] getName] eq "CLK"} {
           dict lappend flop_clock [$inst getName] $clock
         }
@@ -262,10 +263,11 @@ proc clock_root {inst} {
   return [join [dict get $flop_clock [$inst getName]] +]
 }
 
-# Follow a net through port and repair buffers to the scan inputs and ports it reaches
+# Follow a net through buffers and lockup latches to the scan inputs and ports it reaches
 proc scan_loads {net} {
   set flops {}
   set ports {}
+  set latches {}
   set queue [list $net]
   while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -279,19 +281,27 @@ proc scan_loads {net} {
         lappend flops $inst
       } elseif {[string match BUF* $master] || [string match HB* $master]} {
         lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match DLL* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend latches $inst
+        lappend queue [[$inst findITerm Q] getNet]
       }
     }
   }
-  return [list $flops $ports]
+  return [list $flops $ports $latches]
 }
 
 # Trace each scan chain from scan_in to scan_out
+# A chain runs through its clocks in segments, in the order of the rules.
+# Each change of clock needs a lockup latch on the launching clock, and no
+# clock may come back once its segment has ended.
 set chain_clocks {}
-foreach {clock count} $scan_chains_by_clock {
-  lappend chain_clocks {*}[lrepeat $count $clock]
+foreach {clocks count} $scan_chains_by_clock {
+  lappend chain_clocks {*}[lrepeat $count $clocks]
 }
 set chain_lengths {}
 set chain_faults {}
+set domain_faults {}
+set mixed_chains {}
 set on_chain {}
 for {set index 0} {$index < $scan_chains} {incr index} {
   set in_port [$block findBTerm "scan_in\[$index\]"]
@@ -302,11 +312,11 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   }
   set net [$in_port getNet]
   set length 0
-  set domains {}
+  set segments {}
   set last ""
   set reached_out 0
   while {1} {
-    lassign [scan_loads $net] flops ports
+    lassign [scan_loads $net] flops ports latches
     if {[lsearch -exact $ports $out_port] >= 0} {
       set reached_out 1
     }
@@ -320,17 +330,43 @@ for {set index 0} {$index < $scan_chains} {incr index} {
       break
     }
     dict set on_chain [$next getName] $index
-    dict set domains [clock_root $next] 1
-    set last $next
     incr length
+
+    # Start a segment at each change of clock
+    set clock [clock_root $next]
+    if {![llength $segments]} {
+      lappend segments $clock 1
+    } elseif {[lindex $segments end-1] eq $clock} {
+      lset segments end [expr {[lindex $segments end] + 1}]
+    } else {
+      set launch [lindex $segments end-1]
+      set where "[$last getName] ($launch) to [$next getName] ($clock)"
+      if {[dict exists [lrange $segments 0 end-2] $clock]} {
+        lappend domain_faults "chain $index comes back to $clock at $where"
+      }
+      if {![llength $latches]} {
+        lappend domain_faults "chain $index changes clock from $where without a lockup latch"
+      }
+      foreach latch $latches {
+        if {[clock_root $latch] ne $launch} {
+          lappend domain_faults "chain $index has [$latch getName] on [clock_root $latch], not on $launch, from $where"
+        }
+      }
+      lappend segments $clock 1
+    }
+    set last $next
     set net [[$next findITerm QN] getNet]
   }
   lappend chain_lengths $length
   if {!$reached_out} {
     lappend chain_faults "chain $index does not reach scan_out\[$index\]"
   }
-  if {[dict keys $domains] ne [list [lindex $chain_clocks $index]]} {
-    lappend chain_faults "chain $index has clocks [dict keys $domains], not [lindex $chain_clocks $index]"
+  set clocks [lmap {clock count} $segments {set clock}]
+  if {$clocks ne [lindex $chain_clocks $index]} {
+    lappend domain_faults "chain $index runs through [join $clocks {, }], not [join [lindex $chain_clocks $index] {, }]"
+  }
+  if {[llength $clocks] > 1} {
+    lappend mixed_chains "chain $index [join [lmap {clock count} $segments {string cat "$clock $count"}] {, }]"
   }
   if {$last ne "" && [string match *first_stage* [$last getName]]} {
     lappend chain_faults "chain $index ends on [$last getName]"
@@ -352,7 +388,15 @@ foreach inst [$block getInsts] {
 }
 verdict scan_chain_count [expr {[llength $chain_lengths] == $scan_chains}] "[llength $chain_lengths] chains (rule $scan_chains)"
 verdict scan_chains_whole [expr {![llength $chain_faults] && $off_chain == 0}] \
-  [expr {[llength $chain_faults] || $off_chain ? "$off_chain scan flops off every chain; [join [lrange $chain_faults 0 4] {; }]" : "every scan flop on one chain of its planned clock, no chain ends on a first stage"}]
+  [expr {[llength $chain_faults] || $off_chain ? "$off_chain scan flops off every chain; [join [lrange $chain_faults 0 4] {; }]" : "every scan flop on one chain, no chain ends on a first stage"}]
+set detail "every chain runs through its planned clocks in one segment each, with a lockup latch at each change"
+if {[llength $mixed_chains]} {
+  append detail " ([join $mixed_chains {; }])"
+}
+if {[llength $domain_faults]} {
+  set detail [join [lrange $domain_faults 0 4] {; }]
+}
+verdict scan_domains [expr {![llength $domain_faults]}] $detail
 if {[llength $chain_lengths]} {
   set longest [tcl::mathfunc::max {*}$chain_lengths]
   set shortest [tcl::mathfunc::min {*}$chain_lengths]
