@@ -42,11 +42,23 @@ if {[file readable $description]} {
   set rows 0
   while {[gets $file line] >= 0} {
     if {[string trim $line] eq ""} continue
-    lassign [split $line "\t"] chain clock length
+    lassign [split $line "\t"] chain clock length first last lockups
     if {![string is integer -strict $chain] || ![string is integer -strict $length]} {
       puts "scan: FAIL, unreadable row in $description: $line"
       exit 1
     }
+
+    # Find each lockup latch that the row names
+    set latches {}
+    foreach name [split [expr {$lockups in {"" -} ? "" : $lockups}] ,] {
+      set latch [$block findInst $name]
+      if {$latch eq "NULL"} {
+        puts "scan: FAIL, chain $chain names the lockup latch $name, which the database does not hold"
+        exit 1
+      }
+      lappend latches "$name ([[$latch getMaster] getName]) on [[[$latch findITerm CLK] getNet] getName]"
+    }
+    puts "scan: chain $chain: $length flops of $clock[expr {[llength $latches] ? ", lockup latch [join $latches {, }]" : ""}]"
     lappend arguments +expected$chain=$length
     set longest [expr {max($longest, $length)}]
     incr rows
