@@ -184,9 +184,9 @@ rate of the workload run, and row P8 from the first full sign-off run.
        scan flops and clk_core 23,694, so one chain of rx_clk stands against fifteen of about
        1,580.
      - moderate
-     - None yet. The plan's rule that chains never cross a domain is kept, and the balance miss
-       is listed as open.
-     - floorplan and scan rule check (scan_balance)
+     - Chain 0 holds every rx_clk flop and is filled with the nearest clk_core flops behind a
+       lockup latch on the rx_clk side, so all 16 chains have about 1,614 flops (run scan-02).
+     - floorplan and scan rule check (scan_balance, scan_domains), scan shift simulation
    * - P5
      - Four bursts in a row that each carry SOP with EOP on a channel whose packet is still open
        fill the enqueue queue, and the one-burst packet of the fourth is dropped. The interface

@@ -69,10 +69,11 @@ Test
 ----
 
 In shift mode (test_mode and scan_en at 1) scan_clk clocks every flop through the clock muxes at
-the tree roots. The 16 chains run from scan_in[i] to scan_out[i]. Each chain holds the flops of
-one clock domain, and the chains invert because the scan flops have only an inverted output. The
-reset synchronizers are not on any chain. Clock gates take scan_en on their test enable, so every
-gated flop shifts.
+the tree roots. The 16 chains run from scan_in[i] to scan_out[i]. Chain 0 holds the rx_clk flops
+followed, behind a lockup latch, by clk_core flops, and the other chains hold clk_core flops only.
+In functional mode scan_in[0] is timed on rx_clk and every other scan port on clk_core. The chains
+invert because the scan flops have only an inverted output. The reset synchronizers are not on
+any chain. Clock gates take scan_en on their test enable, so every gated flop shifts.
 
 Hand-off views
 --------------

@@ -53,10 +53,12 @@ rx_clk     1.176 ns  func    RX and XOFF ports, FIFO write side
 scan_clk   10 ns     shift   Every flop, through a clock mux at the root of each domain
 =========  ========  ======  =========================================================
 
-In shift mode (test_mode and scan_en at 1) the 16 chains run from scan_in to scan_out. Each chain
-holds the flops of one clock domain. The chains invert, because the scan flops have only an
-inverted output, so a pattern leaves a chain inverted when its length is odd. The reset
-synchronizers are not on any chain.
+In shift mode (test_mode and scan_en at 1) the 16 chains run from scan_in to scan_out. Chain 0
+holds the rx_clk flops and then, behind a lockup latch, clk_core flops. Chains 1 to 15 hold
+clk_core flops only. The latch adds no shift cycle, so a chain's delay in scan_clk cycles equals
+its number of flops. The chains invert, because the scan flops have only an inverted output, so a
+pattern leaves a chain inverted when its length is odd. The reset synchronizers are not on any
+chain.
 
 RX bus
 ------

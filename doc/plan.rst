@@ -95,6 +95,19 @@ Every other flop has a synchronous reset, because the ASAP7 scan flops have no a
 one. Each reset is also synchronized into the other domain, and the FIFO's two sides agree on
 their pointers through the handshakes given in :doc:`units/periphery`.
 
+Scan
+----
+
+Every flop except those of the reset synchronizers is a scan flop, and the 16 chains are
+stitched after global placement by clock domain and by location. They must be balanced within
+10%. rx_clk has too few flops for a chain of the common length (1,087 of 25,826), so chain 0
+holds every rx_clk flop and is then filled with the clk_core flops placed nearest to its last
+rx_clk flop, to about 1,614 flops like the other 15. A lockup latch (DLLx1_ASAP7_75t_L) stands
+between the two segments. It hangs on the clock net of the last rx_clk flop and is transparent
+while that clock is low, so the first clk_core flop takes each bit half a scan_clk period after
+its launch, which covers the skew between the two trees in shift. The latch adds no shift cycle.
+No chain ends on the first stage of a synchronizer.
+
 Floorplan
 ---------
 

@@ -54,7 +54,7 @@ layout in the kit, in grey outline.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (the three survivors of run mutants-02) | sign-off mutants, run signoff-02 |
 | Gate-level bench | passes on the synthesized and final netlists | 22 of 22 | sign-off gatesim, run signoff-02 (commit 86a22dd) |
 | Equivalence | final netlist equal to the synthesized one and the RTL | proved (equiv 6 of 6) in run signoff-02; rtl 6 of 6 in run route-05 | sign-off, runs signoff-02 and route-05 |
-| Scan shift | every chain, balanced within 10% | all 16 chains of the final netlist shift; 33.7% apart (open) | scan shift, run route-05 |
+| Scan shift | every chain, balanced within 10% | all 16 chains of the placed netlist shift, 1,614 to 1,615 flops (0.1% apart), chain 0 through a lockup latch between its rx_clk and clk_core segments; the final netlist of run route-05 is 33.7% apart (open until a final netlist is built) | scan shift and floorplan check, run scan-02 (commit a830a7b); scan shift, run route-05 |
 | Coverage, lines and branches | 90% each | 99.60% of lines, 97.99% of branches, no exclusions | sign-off coverage, run route-05 |
 | Utilization | 52% | 52% at floorplan, 66% of the core in the final database (47,770 um2) | finish stage, run route-07 |
 
