@@ -162,9 +162,12 @@ nearest the mean arrival is taken, and the latch shares its net with the last rx
 Not checked
 -----------
 
-No clock tree, routing or final database was built with the new chains, so shift hold across
-the built trees, the structure check's reading of the ``[[allow]]`` entry, gatesim and
-equivalence with the latch have not been run. The shift simulation has no delays and cannot tell
+The clock stage then ran on this placement (``make build/flow/cts.odb THREADS=4``) and wrote
+``cts_func.odb`` in 1,610 s, 880 s of it in hold repair. Its shift hold stage was stopped after
+its first batch of scan-input buffers, when the other flow's router took 41 GB of the machine's
+47, and the latch's paths were not timed on the built trees. No routing or final database was
+built with the new chains, so shift hold across the built trees, the structure check's reading
+of the ``[[allow]]`` entry, gatesim and equivalence with the latch have not been run. The shift simulation has no delays and cannot tell
 a chain with the latch from one without it. The structural rule covers that. Capture was not
 simulated. Of CI's steps, only placement, the early sign-off run and the floorplan check were
 run. The model tests and the bench were not run, since no RTL changed.
