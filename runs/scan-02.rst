@@ -165,9 +165,26 @@ Not checked
 The clock stage then ran on this placement (``make build/flow/cts.odb THREADS=4``) and wrote
 ``cts_func.odb`` in 1,610 s, 880 s of it in hold repair. Its shift hold stage was stopped after
 its first batch of scan-input buffers, when the other flow's router took 41 GB of the machine's
-47, and the latch's paths were not timed on the built trees. No routing or final database was
-built with the new chains, so shift hold across the built trees, the structure check's reading
-of the ``[[allow]]`` entry, gatesim and equivalence with the latch have not been run. The shift simulation has no delays and cannot tell
+47, so no ``cts.odb`` exists. The latch's paths were timed on ``cts_func.odb`` in the same kind of
+separate session, with propagated clocks and SS and FF loaded:
+
+==============================================  =======  ==========  ==========
+Path, shift mode on the built trees             Corner   Setup ps    Hold ps
+==============================================  =======  ==========  ==========
+Last rx_clk flop to the latch's D               SS       not taken   +41.9
+Last rx_clk flop to the latch's D               FF       not taken   +15.0
+Latch to the first clk_core flop's SI           SS       +4,956.9    +4,850.0
+Latch to the first clk_core flop's SI           FF       +4,951.6    +4,914.7
+==============================================  =======  ==========  ==========
+
+At SS the scan clock reaches the latch after 389 ps and the first clk_core flop after 595 ps. A
+direct step from the last rx_clk flop, whose output reaches the latch at 446 ps, would therefore
+miss hold by about 160 ps, which the latch turns into half a period of margin. The step into the
+latch's D is under the shift hold stage's 20 ps margin at FF, and that stage did not run.
+
+No routing or final database was built with the new chains, so the routed shift hold, the
+structure check's reading of the ``[[allow]]`` entry, gatesim and equivalence with the latch have
+not been run. The shift simulation has no delays and cannot tell
 a chain with the latch from one without it. The structural rule covers that. Capture was not
 simulated. Of CI's steps, only placement, the early sign-off run and the floorplan check were
 run. The model tests and the bench were not run, since no RTL changed.
