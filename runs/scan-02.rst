@@ -159,7 +159,7 @@ the latch's CLK pin as the reference pin of every rx_clk port. Before the trees 
 rx_clk sink has the same arrival and the first pin by name is taken. After the tree the pin
 nearest the mean arrival is taken, and the latch shares its net with the last rx_clk flop.
 
-Not checked
+Clock stage
 -----------
 
 The clock stage then ran on this placement (``make build/flow/cts.odb THREADS=4``) and wrote
@@ -181,6 +181,9 @@ At SS the scan clock reaches the latch after 389 ps and the first clk_core flop 
 direct step from the last rx_clk flop, whose output reaches the latch at 446 ps, would therefore
 miss hold by about 160 ps, which the latch turns into half a period of margin. The step into the
 latch's D is under the shift hold stage's 20 ps margin at FF, and that stage did not run.
+
+Not checked
+-----------
 
 No routing or final database was built with the new chains, so the routed shift hold, the
 structure check's reading of the ``[[allow]]`` entry, gatesim and equivalence with the latch have
