@@ -82,7 +82,8 @@
       "+test=resets",
       "+test=ready",
       "+test=config",
-      "+test=weights"
+      "+test=weights",
+      "+test=links"
     ]
   },
   "spec": "doc/interface.rst",

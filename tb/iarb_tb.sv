@@ -131,6 +131,7 @@ module iarb_tb;
   profile_t gen_profile = PROFILE_MIXED;
   int gen_fixed_bytes = 64;
   int gen_max_lines = MAX_PACKET_LINES;
+  bit gen_open_ended = 1'b0;
 
   // Expected outcome of the bursts taken
   bit track_open[CHANNELS];
@@ -623,7 +624,7 @@ module iarb_tb;
     for (int index = 0; index < gen_channels.size(); index++) begin
       chan = gen_channels[index];
       if (pending[chan].size() == 0 && !no_generate[chan]) begin
-        queue_packet(chan, random_length(gen_profile));
+        queue_packet(chan, random_length(gen_profile), -1, -1, 1'b1, !gen_open_ended);
       end
     end
   endfunction
@@ -1284,6 +1285,7 @@ module iarb_tb;
     gen_channels.delete();
     gen_profile = PROFILE_MIXED;
     gen_max_lines = MAX_PACKET_LINES;
+    gen_open_ended = 1'b0;
     max_open = CHANNELS;
     reaction_cycles = REACTION_LIMIT;
     reaction_random = 1'b0;
@@ -2408,6 +2410,69 @@ module iarb_tb;
     audit("order");
   endtask
 
+  // Wait until the lines taken and not yet delivered reach a count
+  task automatic wait_held(longint lines, int limit_cycles = 20000);
+    for (int cycle = 0; cycle < limit_cycles && lines_in - lines_out < lines; cycle++) begin
+      @(posedge rx_clk);
+    end
+    if (lines_in - lines_out < lines) begin
+      fail($sformatf("only %0d of %0d lines held", lines_in - lines_out, lines));
+    end
+  endtask
+
+  // Link load in lock step
+  task automatic run_links();
+    string order;
+    traffic_defaults();
+    ready_mode = READY_HIGH;
+
+    // Keep the buffer below half full, where no write may take a cycle from the reader.
+    // Other orders than channel order are kept for the open miss of the lock-step traffic.
+    order = "channel";
+    void'($value$plusargs("lock_step_order=%s", order));
+    note($sformatf("single-line packets in lock step on channels 128 to 159, %s order", order));
+    traffic_defaults();
+    for (int chan = 128; chan < 160; chan++) begin
+      gen_channels.push_back(chan);
+    end
+    gen_profile = PROFILE_SINGLE;
+    case (order)
+      "random": pick_mode = PICK_RANDOM;
+      "round_robin": pick_mode = PICK_ROUND_ROBIN;
+      default: pick_mode = PICK_FIRST;
+    endcase
+    ready_mode = READY_LOW;
+    gen_enabled = 1'b1;
+    wait_held(192);
+    ready_mode = READY_HIGH;
+    npu_measure(2000);
+    expect_rate("lock_step_packets_per_kcycle", npu_window_sops, npu_window_excused, npu_window_cycles);
+    wait_drained();
+
+    // Close each 3-line packet by the next SOP, below half full
+    note("3-line packets each closed by the next SOP on channels 160 to 167");
+    traffic_defaults();
+    for (int chan = 160; chan < 168; chan++) begin
+      gen_channels.push_back(chan);
+    end
+    gen_profile = PROFILE_FIXED;
+    gen_fixed_bytes = 3 * LINE_BYTES;
+    gen_open_ended = 1'b1;
+    pick_mode = PICK_FIRST;
+    ready_mode = READY_LOW;
+    gen_enabled = 1'b1;
+    wait_held(192);
+    ready_mode = READY_HIGH;
+    npu_measure(800);
+    expect_rate("reopened_npu_words_per_kcycle", npu_window_words, npu_window_excused, npu_window_cycles);
+    gen_enabled = 1'b0;
+    wait_sent();
+    for (int chan = 160; chan < 168; chan++) begin
+      queue_burst(chan, 1'b0, 1'b1, 0, 1'b0);
+    end
+    audit("links");
+  endtask
+
   initial begin : main
     int unsigned seed;
     seed = 1;
@@ -2430,6 +2495,7 @@ module iarb_tb;
       "ready": run_ready();
       "config": run_config();
       "weights": run_weights();
+      "links": run_links();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     figure("cycles", core_cycle);
