@@ -2420,11 +2420,84 @@ module iarb_tb;
     end
   endtask
 
-  // Link load in lock step
+  // Link writes piled up in one link RAM, and link load in lock step
   task automatic run_links();
     string order;
     traffic_defaults();
     ready_mode = READY_HIGH;
+
+    // Close eight single-line packets in turn from reset. Last lines alternate between the two link
+    // RAMs in the order of closure, so channels 1, 3, 5 and 7 end in RAM 1 and their next packets take RAM 0.
+    note("single-line packets on channels 0 to 7 in turn");
+    pick_mode = PICK_FIRST;
+    for (int chan = 0; chan < 8; chan++) begin
+      queue_packet(chan, 1 + chan);
+    end
+    wait_drained();
+
+    // Hold 256 lines open, which leaves no free line of RAM 0 for the rest of the phase
+    note("64-line packets held open on channels 1, 3, 5 and 7");
+    pick_mode = PICK_ROUND_ROBIN;
+    for (int chan = 1; chan < 8; chan += 2) begin
+      queue_packet(chan, 64 * LINE_BYTES, -1, -1, 1'b1, 1'b0);
+    end
+    wait_sent();
+    core_cycles(100);
+
+    // Grant a single-line backlog while link writes arrive back to back
+    pick_mode = PICK_FIRST;
+    for (int round = 0; round < 8; round++) begin
+      note($sformatf("link write burst %0d of 8 behind a single-line backlog on channels 16 to 23", round + 1));
+      ready_mode = READY_LOW;
+      for (int count = 0; count < 7; count++) begin
+        for (int chan = 16; chan < 24; chan++) begin
+          queue_packet(chan, 1 + (count * 7 + chan) % LINE_BYTES);
+        end
+      end
+
+      // Open packets of one line on channels 16 to 18 and of two lines on 48 to 52
+      for (int chan = 16; chan < 19; chan++) begin
+        queue_burst(chan, 1'b1, 1'b0, 0, 1'b0);
+      end
+      for (int chan = 48; chan < 53; chan++) begin
+        queue_burst(chan, 1'b1, 1'b0, 0, 1'b0);
+        queue_burst(chan, 1'b0, 1'b0, 0, 1'b0);
+      end
+      wait_sent();
+      core_cycles(20);
+      ready_mode = READY_HIGH;
+      core_cycles(4 + 3 * round);
+
+      // Send SOP with EOP on the three open packets, five single-line packets and the five 3-line ends.
+      // The six packets that the first three bursts close queue up ahead of the next five, so that each
+      // of their link writes lands on the same cycle as the link write of a 3-line end. The single-line
+      // packets behind keep the write queue from emptying while the backlog is read.
+      for (int chan = 16; chan < 19; chan++) begin
+        queue_burst(chan, 1'b1, 1'b1, chan - 15, 1'b0);
+      end
+      for (int chan = 19; chan < 24; chan++) begin
+        queue_burst(chan, 1'b1, 1'b1, chan - 10, 1'b0);
+      end
+      for (int chan = 48; chan < 53; chan++) begin
+        queue_burst(chan, 1'b0, 1'b1, chan - 31, 1'b0);
+      end
+      for (int count = 0; count < 2; count++) begin
+        for (int chan = 16; chan < 24; chan++) begin
+          queue_packet(chan, 1 + (count * 5 + chan) % LINE_BYTES);
+        end
+      end
+      wait_sent();
+      for (int cycle = 0; cycle < 20000 && outstanding_firm > 0; cycle++) begin
+        @(posedge clk_core);
+      end
+      if (outstanding_firm > 0) begin
+        fail($sformatf("link write burst %0d: %0d packets never left", round + 1, outstanding_firm));
+      end
+    end
+    for (int chan = 1; chan < 8; chan += 2) begin
+      queue_burst(chan, 1'b0, 1'b1, 5 + chan / 2, 1'b0);
+    end
+    wait_drained();
 
     // Keep the buffer below half full, where no write may take a cycle from the reader.
     // Other orders than channel order are kept for the open miss of the lock-step traffic.
