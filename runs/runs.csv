@@ -24,3 +24,4 @@ route-06,2026-12-23,5f1b432,global route,-722.2,-3658065.7,,,,-61.5,0,,37458,163
 hold-01,2026-12-23,056d6d0,cts,,,,,,,,,,
 route-07,2026-12-23,86a22dd,final,-726.5,-3887065.7,149.8,0.0,5239.8,-15.8,0,104491,,245153
 route-08,2026-12-23,056d6d0,global route,-709.6,-3348562.1,,,,-9.1,0,,,
+mutants-03,2026-12-24,6f76248,rtl,,,,,,,,,,

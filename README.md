@@ -51,7 +51,7 @@ layout in the kit, in grey outline.
 | Static IR drop | 2% per rail | VDD 8.96% (62.7 mV) on a layout whose dirty routing shorts VDD to VSS (open) | sign-off ir, run route-05 |
 | Router and DRC | none | 104,491 router violations after one iteration, 14,824 of them shorts; 17 deck rules broken in 157 sampled windows (M4.S.2 421 markers); 6,784 shorts in the GDS, VDD to VSS among them (open) | run route-07; sign-off drc and lvs, run signoff-02 (commit 86a22dd) |
 | Cells | about 50,000; the size check allows 150,000 | 163,270 after synthesis, buffers and ties aside (open) | sign-off size, run signoff-02 (commit 86a22dd) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (the three survivors of run mutants-02) | sign-off mutants, run signoff-02 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 with bench run links; 29 of 30, 18 of 20 before it | sign-off mutants, run mutants-03 (commit 6f76248); run signoff-02 |
 | Gate-level bench | passes on the synthesized and final netlists | 22 of 22 | sign-off gatesim, run signoff-02 (commit 86a22dd) |
 | Equivalence | final netlist equal to the synthesized one and the RTL | proved (equiv 6 of 6) in run signoff-02; rtl 6 of 6 in run route-05 | sign-off, runs signoff-02 and route-05 |
 | Scan shift | every chain, balanced within 10% | all 16 chains of the final netlist shift; 33.7% apart (open) | scan shift, run route-05 |
