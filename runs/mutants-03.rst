@@ -17,7 +17,14 @@ passes, and the goals hold::
    PASS  bench        17 of 17 items passed, 134 s
    PASS  goals        4 of 4 items passed, 0 s
 
-The twelve runs take about 25 s of wall time together, 1.2 s of it in links.
+The twelve runs take about 25 s of wall time together when run one after another, 1.2 s of it in
+links. Both commands were repeated on commit 26b9925, which adds only this record and the pending
+row (``--out build/mutants-06`` and ``build/bench-06``), with the same result. The bench check there
+added a note::
+
+   note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+
+with four runs at a time on a shared machine. The weights run takes the largest part, 6.3 s alone.
 
 What the tools said
 -------------------
