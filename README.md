@@ -6,24 +6,21 @@ line buffer, and sends whole packets to the NPU bus in weighted fair order, one 
 clk_core cycle. It is one flat ASAP7 block with 19 SRAM macros, and its SRAM and scheduler-loop paths are to be
 closed with scheduled clock skew.
 
-**The design is not signed off.** Run route-07 (commit 86a22dd) carried run route-06 (commit 5f1b432) on from its
-clock stage, in the same clean clone, to a routed database and a GDS, with the global-route hold repair at 0 ps of
-margin, detailed routing ended after its first iteration with 104,491 router violations, and no hold ECO
-(`GRT_HOLD_MARGIN=0 DRT_END_ITER=0 ECO=0`), so that one working session reaches GDS and a sign-off run. On its
-extracted final database clk_core misses setup by 726.5 ps at SS and hold by 15.8 ps at FF, and shift hold misses
-by 15.1 ps at SS. Its sign-off run, signoff-02, is recorded in runs/signoff-02.rst as far as it had gone at the
-last commit. The cell count, three times the plan's, is the cause that the size, timing and routing misses share,
-and run size-02 gives the cuts for the next RTL change.
+**The design is not signed off.** Run route-09 took commit d0e7a59 from a clean checkout through every stage to
+a GDS in 3 hours 19 minutes, with the global-route hold repair at 0 ps of margin, detailed routing ended after
+its first iteration with 96,258 router violations, and no hold ECO (`GRT_HOLD_MARGIN=0 DRT_END_ITER=0 ECO=0`).
+On its extracted final database clk_core misses setup by 736.6 ps at SS and hold by 13.4 ps at FF, and shift
+hold misses by 13.4 ps at FF. Its sign-off run, signoff-03, followed in the same `make signoff`. The cell
+count, three times the plan's, is the cause that the size, timing and routing misses share, and run size-02
+gives the cuts for the next RTL change.
 
-Run hold-01 cut the two hold repairs that took three and a half hours of the flow: the clock-gate clones of run
-clock-03 (commit 5cdcd8e) take the clock stage's hold repair from 4,616 to 645 s, and buffering the scan inputs
-under the margin in batches (commit 056d6d0) takes the shift hold stage from 7,880 s to about 11 minutes. Run
-route-08, the head of main with both, reached global routing with hold at -22.9 ps before repair (78 endpoints,
-519 s of repair) and setup at -709.6 ps; no routed figure of it is in this README yet.
+Since route-09, the scan chains are balanced (run scan-02, 1,614 to 1,615 flops on the placed netlist, chain 0
+across both domains behind a lockup latch) and the bench's links run catches the last three mutants (run
+mutants-03, 30 of 30); neither has been through a routed run yet.
 
 ![Routed layout of iarb](doc/layout.png)
 
-The picture is the GDS of run route-07 (`flow/layout_image.py`): M2 to M7 in colour, the 19 macros, which have no
+The picture is the GDS of run route-09 (`flow/layout_image.py`): M2 to M7 in colour, the 19 macros, which have no
 layout in the kit, in grey outline.
 
 ## Targets and results
@@ -36,11 +33,11 @@ layout in the kit, in grey outline.
 | Grants, one channel alone | 1000 per 1000 clk_core cycles | 1000 | sign-off bench, run route-05 |
 | EOP to first word | at most 24 clk_core cycles | 18 | sign-off bench, run route-05 |
 | Tag loop | at most 10 clk_core cycles | 7 | sign-off bench, run route-05 |
-| Setup, clk_core | slack 0 at SS, TT and FF | -726.5 ps at SS, -184.2 ps at TT, +26.9 ps at FF (open) | sign-off timer's reports, run signoff-02 (commit 86a22dd), before its verdict; flow final report, run route-07 |
-| Setup, rx_clk | slack 0 | +149.8 ps at SS | flow final report, run route-07 |
-| Setup, scan_clk | slack 0 | +5,239.8 ps at SS | flow final report, run route-07 |
-| Hold, func | slack 0 | -15.8 ps at FF, -7.2 ps at SS, -2.5 ps at TT; no ECO ran (open) | sign-off timer's reports, run signoff-02, before its verdict |
-| Hold, shift | slack 0 | -9.9 ps at SS, -15.8 ps at FF, worst on scan_in into its chain (open); -329 ps at SS in run route-05 | sign-off timer's reports, run signoff-02, before its verdict; sign-off slack, run route-05 |
+| Setup, clk_core | slack 0 at SS, TT and FF | -736.6 ps at SS (open); -726.5 ps at SS, -184.2 ps at TT, +26.9 ps at FF on the GDS of run route-07 | flow final report, run route-09 (commit d0e7a59); sign-off timer's reports, run signoff-02 (commit 86a22dd), before its verdict |
+| Setup, rx_clk | slack 0 | +156.8 ps at SS | flow final report, run route-09 (commit d0e7a59) |
+| Setup, scan_clk | slack 0 | +5,299.2 ps at SS | flow final report, run route-09 |
+| Hold, func | slack 0 | -13.4 ps at FF (79 endpoints, the context register file's write data worst), -0.1 ps at SS; no ECO ran (open) | flow final report, run route-09 (commit d0e7a59) |
+| Hold, shift | slack 0 | +19.0 ps at SS, -13.4 ps at FF (49 endpoints) (open); -9.9 ps at SS on the GDS of run route-07 | flow final report, run route-09 (commit d0e7a59); sign-off timer's reports, run signoff-02 |
 | Recovery | slack 0 | the reset's max_delay path from core_rst_n 302 ps late at SS (open); -535 ps in run route-05 | sign-off timer's reports, run signoff-02, before its verdict; sign-off slack, run route-05 |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07 |
 | Insertion delay at SS | 350 ps | clk_core 850 ps, rx_clk 1,082 ps at the latest sink (open); rx_clk 517 ps after the clock stage of run route-06; clk_core 595 ps before hold repair in run clock-03 | clock report, runs route-05, route-06 (commit 5f1b432) and clock-03 (commit 5cdcd8e) |
@@ -49,18 +46,19 @@ layout in the kit, in grey outline.
 | Idle power | at most 15% of full load | 49.0%: 24.7 against 50.5 mW of standard cells at TT, an estimate with abstract SRAM views (open) | power ratio, run route-05 |
 | SLVT cells | at most 35% | 0% (LVT and RVT only) | cell report, run route-05 |
 | Static IR drop | 2% per rail | VDD 8.96% (62.7 mV) on a layout whose dirty routing shorts VDD to VSS (open) | sign-off ir, run route-05 |
-| Router and DRC | none | 104,491 router violations after one iteration, 14,824 of them shorts; 17 deck rules broken in 157 sampled windows (M4.S.2 421 markers); 6,784 shorts in the GDS, VDD to VSS among them (open) | run route-07; sign-off drc and lvs, run signoff-02 (commit 86a22dd) |
+| Router and DRC | none | 96,258 router violations after one iteration, 13,337 of them shorts (open); on the GDS of run route-07, 17 deck rules broken in 157 sampled windows (M4.S.2 421 markers) and 6,784 shorts, VDD to VSS among them | run route-09 (commit d0e7a59); sign-off drc and lvs, run signoff-02 (commit 86a22dd) |
 | Cells | about 50,000; the size check allows 150,000 | 163,270 after synthesis, buffers and ties aside (open) | sign-off size, run signoff-02 (commit 86a22dd) |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 with bench run links; 29 of 30, 18 of 20 before it | sign-off mutants, run mutants-03 (commit 6f76248); run signoff-02 |
 | Gate-level bench | passes on the synthesized and final netlists | 22 of 22 | sign-off gatesim, run signoff-02 (commit 86a22dd) |
 | Equivalence | final netlist equal to the synthesized one and the RTL | proved (equiv 6 of 6) in run signoff-02; rtl 6 of 6 in run route-05 | sign-off, runs signoff-02 and route-05 |
 | Scan shift | every chain, balanced within 10% | all 16 chains of the placed netlist shift, 1,614 to 1,615 flops (0.1% apart), chain 0 through a lockup latch between its rx_clk and clk_core segments; the final netlist of run route-05 is 33.7% apart (open until a final netlist is built) | scan shift and floorplan check, run scan-02 (commit a830a7b); scan shift, run route-05 |
 | Coverage, lines and branches | 90% each | 99.60% of lines, 97.99% of branches, no exclusions | sign-off coverage, run route-05 |
-| Utilization | 52% | 52% at floorplan, 66% of the core in the final database (47,770 um2) | finish stage, run route-07 |
+| Utilization | 52% | 52% at floorplan, 64% of the core in the final database (46,355 um2) | finish stage, run route-09 (commit d0e7a59) |
 
-The sign-off run of route-07 is `make signoff ROUTE_ANYWAY=1 DRT_END_ITER=0 ECO=0 THREADS=14 ROUTE_THREADS=12
-GRT_HOLD_MARGIN=0` in the clean clone of that run (runs/signoff-02.rst). The run of route-05 (runs/signoff-01.rst)
-did not finish in its session, and its figures stand in the table where signoff-02 has none yet.
+Runs route-09 and signoff-03 are one `make signoff ROUTE_ANYWAY=1 DRT_END_ITER=0 ECO=0 THREADS=14
+ROUTE_THREADS=12 GRT_HOLD_MARGIN=0` in a clean checkout of commit d0e7a59 (runs/route-09.rst,
+runs/signoff-03.rst). No sign-off run has yet finished in its session (runs signoff-01 and signoff-02), so the
+table gives the flow's final reports where a sign-off verdict is missing.
 
 Open items with their figures stand in `signoff/pending`, and the runs behind every figure in `runs/`.
 
