@@ -8,7 +8,7 @@ at 01:44 on 2026-12-24, with the project's own checks beside it. The run judges 
 What the tool said
 ------------------
 
-The verdicts printed so far, in their order, with the misses (shortened)::
+The verdicts printed by 02:45, in their order, with the misses (shortened)::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
@@ -16,6 +16,32 @@ The verdicts printed so far, in their order, with the misses (shortened)::
    OPEN  size         1 of 2 items passed, 76 s
            fail cells: 1.6327e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
    PASS  design       14 of 14 items passed, 78 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 196 s
+   PASS  structure    6 of 6 items passed, 227 s
+   PASS  placement    4 of 4 items passed, 288 s
+   PASS  coverage     3 of 3 items passed, 451 s
+   PASS  equiv        6 of 6 items passed, 614 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 mor
+   PASS  mutants      2 of 2 items passed, 1123 s
+   PASS  crossings    7 of 7 items passed, 1255 s
+           note: crossings inside fakeregfile_64x64, which takes unrelated clocks, are not seen
+           note: mode shift only shifts scan chains, and was not searched
+   PASS  gatesim      22 of 22 items passed, 1758 s
+   OPEN  drc          3 of 16 items passed, 2672 s
+           fail rule/M2.S.6 2, M3.S.6 8, M3.W.1 2, M4.AUX.3 124, M4.S.1 104, M4.S.2 282,
+                M5.S.2 8, M6.AUX.3 4, V3.S.1 2, V3.S.2 7, V4.S.1-2-3 56, V5.S.1-2-3 3, 1 more
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram7_256x32, fakeregf
+           note: the deck ran on 157 of the die's 782 windows; --seed draws others
+           note: 52028 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  rtl          6 of 6 items passed, 2783 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 mor
+
+The mutant check runs the bench of commit d0e7a59, which has no links run yet, so its three survivors
+are those of run mutants-02. The DRC deck finds 13 rules broken that stock blocks keep, against 17 on
+the GDS of run route-07, in the same 157 windows.
 
 Not yet printed
 ---------------
