@@ -8,7 +8,7 @@ at 01:44 on 2026-12-24, with the project's own checks beside it. The run judges 
 What the tool said
 ------------------
 
-The verdicts printed by 02:45, in their order, with the misses (shortened)::
+The verdicts printed by 03:27, in their order, with the misses (shortened)::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
@@ -38,10 +38,15 @@ The verdicts printed by 02:45, in their order, with the misses (shortened)::
    PASS  rtl          6 of 6 items passed, 2783 s
            note: compared only with scan_en = 0, test_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 mor
+   OPEN  lvs          6 of 7 items passed, 5805 s
+           fail shorts: 6281 shorts: VDD to VSS to _000167_ to _000366_, _003158_ to rx_data[103], fifo_write_wor
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram7_256x32, fakeregf
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device wa
 
 The mutant check runs the bench of commit d0e7a59, which has no links run yet, so its three survivors
 are those of run mutants-02. The DRC deck finds 13 rules broken that stock blocks keep, against 17 on
-the GDS of run route-07, in the same 157 windows.
+the GDS of run route-07, in the same 157 windows. The 6,281 shorts (6,784 in signoff-02) follow from
+the router's 13,337 after its one iteration, and one of them joins VDD to VSS.
 
 Not yet printed
 ---------------
