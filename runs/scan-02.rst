@@ -182,6 +182,13 @@ direct step from the last rx_clk flop, whose output reaches the latch at 446 ps,
 miss hold by about 160 ps, which the latch turns into half a period of margin. The step into the
 latch's D is under the shift hold stage's 20 ps margin at FF, and that stage did not run.
 
+The shift hold stage was later run alone on the same ``cts_func.odb`` (``make cts THREADS=2``, on
+commit ab506fc), and its repair closed every shift path to its margin, the latch's included::
+
+   shift_hold: before repair: worst hold -53.9 ps, worst setup 364.0 ps
+   shift_hold: 6769 buffers on scan inputs took 279 s
+   shift_hold: after repair: worst hold 20.0 ps, worst setup 364.0 ps
+
 Not checked
 -----------
 
