@@ -183,7 +183,8 @@ miss hold by about 160 ps, which the latch turns into half a period of margin. T
 latch's D is under the shift hold stage's 20 ps margin at FF, and that stage did not run.
 
 The shift hold stage was later run alone on the same ``cts_func.odb`` (``make cts THREADS=2``, on
-commit ab506fc), and its repair closed every shift path to its margin, the latch's included::
+commit ab506fc). Its repair brought every shift path that the flow times to its margin, the step into
+the latch's D among them. The latch's output path is not timed by the flow, as noted above::
 
    shift_hold: before repair: worst hold -53.9 ps, worst setup 364.0 ps
    shift_hold: 6769 buffers on scan inputs took 279 s
