@@ -40,18 +40,18 @@ layout in the kit, in grey outline.
 | Hold, shift | slack 0 | +19.0 ps at SS, -13.4 ps at FF (49 endpoints) (open); -9.9 ps at SS on the GDS of run route-07 | flow final report, run route-09 (commit d0e7a59); sign-off timer's reports, run signoff-02 |
 | Recovery | slack 0 | the reset's max_delay path from core_rst_n 302 ps late at SS (open); -535 ps in run route-05 | sign-off timer's reports, run signoff-02, before its verdict; sign-off slack, run route-05 |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07 |
-| Insertion delay at SS | 350 ps | clk_core 850 ps, rx_clk 1,082 ps at the latest sink (open); rx_clk 517 ps after the clock stage of run route-06; clk_core 595 ps before hold repair in run clock-03 | clock report, runs route-05, route-06 (commit 5f1b432) and clock-03 (commit 5cdcd8e) |
-| Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew clk_core 262 ps, rx_clk 456 ps at SS; offsets missed by up to 123 ps (open) | clock report, run route-05 |
-| Hold buffers | at most 10% of cell area | 2.7% (11,227 cells, 818 um2) | cell report, run route-05 |
-| Idle power | at most 15% of full load | 49.0%: 24.7 against 50.5 mW of standard cells at TT, an estimate with abstract SRAM views (open) | power ratio, run route-05 |
-| SLVT cells | at most 35% | 0% (LVT and RVT only) | cell report, run route-05 |
+| Insertion delay at SS | 350 ps | clk_core 589 ps, rx_clk 435 ps at the latest sink (open); 850 and 1,082 ps in run route-05 | clock report, run route-09 (commit d0e7a59) |
+| Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew clk_core 167 ps, rx_clk 198 ps at SS (103 and 101 ps at FF); offsets missed by up to 86 ps at SS and 51 ps at FF (open) | clock report, run route-09 |
+| Hold buffers | at most 10% of cell area | 1.6% (6,957 cells, 507.2 um2) | cell report, run route-09 |
+| Idle power | at most 15% of full load | 54.6%: 26.0 against 47.7 mW of standard cells at TT, an estimate with abstract SRAM views (open) | power ratio, run route-09 |
+| SLVT cells | at most 35% | 0% (LVT and RVT only) | cell report, run route-09 |
 | Static IR drop | 2% per rail | VDD 8.96% (62.7 mV) on a layout whose dirty routing shorts VDD to VSS (open) | sign-off ir, run route-05 |
 | Router and DRC | none | 96,258 router violations after one iteration, 13,337 of them shorts (open); on the GDS of run route-07, 17 deck rules broken in 157 sampled windows (M4.S.2 421 markers) and 6,784 shorts, VDD to VSS among them | run route-09 (commit d0e7a59); sign-off drc and lvs, run signoff-02 (commit 86a22dd) |
 | Cells | about 50,000; the size check allows 150,000 | 163,270 after synthesis, buffers and ties aside (open) | sign-off size, run signoff-02 (commit 86a22dd) |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 with bench run links; 29 of 30, 18 of 20 before it | sign-off mutants, run mutants-03 (commit 6f76248); run signoff-02 |
 | Gate-level bench | passes on the synthesized and final netlists | 22 of 22 | sign-off gatesim, run signoff-02 (commit 86a22dd) |
 | Equivalence | final netlist equal to the synthesized one and the RTL | proved (equiv 6 of 6) in run signoff-02; rtl 6 of 6 in run route-05 | sign-off, runs signoff-02 and route-05 |
-| Scan shift | every chain, balanced within 10% | all 16 chains of the placed netlist shift, 1,614 to 1,615 flops (0.1% apart), chain 0 through a lockup latch between its rx_clk and clk_core segments; the final netlist of run route-05 is 33.7% apart (open until a final netlist is built) | scan shift and floorplan check, run scan-02 (commit a830a7b); scan shift, run route-05 |
+| Scan shift | every chain, balanced within 10% | all 16 chains of the final netlist of run route-09 shift, 1,087 to 1,650 flops, 34.1% apart (open); the placed netlist of commit a830a7b has 1,614 to 1,615 flops (0.1% apart), chain 0 across both domains behind a lockup latch | scan shift, run route-09 (commit d0e7a59); scan shift and floorplan check, run scan-02 |
 | Coverage, lines and branches | 90% each | 99.60% of lines, 97.99% of branches, no exclusions | sign-off coverage, run route-05 |
 | Utilization | 52% | 52% at floorplan, 64% of the core in the final database (46,355 um2) | finish stage, run route-09 (commit d0e7a59) |
 
