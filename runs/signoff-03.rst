@@ -48,6 +48,27 @@ are those of run mutants-02. The DRC deck finds 13 rules broken that stock block
 the GDS of run route-07, in the same 157 windows. The 6,281 shorts (6,784 in signoff-02) follow from
 the router's 13,337 after its one iteration, and one of them joins VDD to VSS.
 
+The project's own checks
+------------------------
+
+They ran beside the sign-off run on route-09's final database, and ended by 03:30::
+
+   xstate: PASS, no unknown control output in 1799 cycles
+   scan: chains of 1087 to 1650 flops, 34.1% apart, limit 10.0%
+   scan-shift: FAIL, SCAN FAIL 1 checks failed
+   power-ratio: idle is 54.6% of full load, limit 15%
+   clock: clk_core SS insertion delay 589 ps at the latest sink, mean 481 ps, limit 350 ps: FAIL
+   clock: clk_core SS skew outside scheduled offsets 167 ps (422 to 589), limit 80 ps: FAIL
+   clock: rx_clk SS insertion delay 435 ps at the latest sink, mean 355 ps, limit 350 ps: FAIL
+   clock: rx_clk SS skew outside scheduled offsets 198 ps (237 to 435), limit 80 ps: FAIL
+   clock: offset link_read SS scheduled -80 ps, achieved 4 to 6 ps over 2 pins, off by up to 86 ps, tolerance 15 ps: FAIL
+   cell: hold buffers 1.6% of cell area (6957 cells, 507.2 um2), limit 10%: PASS
+   cell: SLVT cells 0.0% of cells (0), limit 35%: PASS
+   cell: utilization 63.9% of a 72573 um2 core (floorplan start 52%)
+
+Every chain shifts its pattern. The scan check fails on balance alone, since this commit predates the
+lockup-latch chain of run scan-02.
+
 Not yet printed
 ---------------
 
