@@ -8,7 +8,7 @@ at 01:44 on 2026-12-24, with the project's own checks beside it. The run judges 
 What the tool said
 ------------------
 
-The verdicts printed by 03:27, in their order, with the misses (shortened)::
+The verdicts printed by 04:00, in their order, with the misses (shortened)::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
@@ -42,6 +42,28 @@ The verdicts printed by 03:27, in their order, with the misses (shortened)::
            fail shorts: 6281 shorts: VDD to VSS to _000167_ to _000366_, _003158_ to rx_data[103], fifo_write_wor
            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram7_256x32, fakeregf
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device wa
+   PASS  power        5 of 5 items passed, 7086 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeram7_256x256, fakeram7_256x32, fakeregfile_128x64, fakeregfile_64x64 is only wh
+   PASS  grid         7 of 7 items passed, 7421 s
+
+The timer's own reports, read from ``timing/MODE/CORNER/*.rpt`` of the run's folder at 04:00, after
+five of the six views had been written and before the run judged them (report figures, not
+verdicts)::
+
+   view        worst setup   worst hold   pins over slew   pins over capacitance
+   func SS     -736.6 ps     -19.1 ps     419              2
+   func TT     -243.2 ps      -3.2 ps     202              2
+   shift SS    +438.3 ps      -0.1 ps     419              2
+   shift TT    +594.8 ps      -3.2 ps     202              2
+   shift FF    +684.7 ps     -13.4 ps     238              2
+
+   -0.7366 u_scheduler.best_key[146]_reg to u_scheduler.count[1358]_reg (func SS)
+   -0.0191 scan_in[0] to u_rx_input.port_data[10]_reg (func SS hold)
+
+The func TT setup report's first path is the reset's max_delay path from core_rst_n, which meets
+its bound there. At SS the worst hold is the scan_in[0] port into the first flop of its chain,
+which the flow does not repair, since the port's buffer is placed before any hold repair sees it.
 
 The mutant check runs the bench of commit d0e7a59, which has no links run yet, so its three survivors
 are those of run mutants-02. The DRC deck finds 13 rules broken that stock blocks keep, against 17 on
