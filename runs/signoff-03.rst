@@ -62,8 +62,9 @@ verdicts)::
    -0.0191 scan_in[0] to u_rx_input.port_data[10]_reg (func SS hold)
 
 The func TT setup report's first path is the reset's max_delay path from core_rst_n, which meets
-its bound there. At SS the worst hold is the scan_in[0] port into the first flop of its chain,
-which the flow does not repair, since the port's buffer is placed before any hold repair sees it.
+its bound there. At SS the worst hold is the scan_in[0] port into the first flop of its chain.
+The flow's final report gives -0.1 ps of func hold at SS, so the sign-off times this port path
+tighter than the flow's SDC does. The difference was not traced in this session.
 
 The mutant check runs the bench of commit d0e7a59, which has no links run yet, so its three survivors
 are those of run mutants-02. The DRC deck finds 13 rules broken that stock blocks keep, against 17 on
