@@ -63,8 +63,11 @@ verdicts)::
 
 The func TT setup report's first path is the reset's max_delay path from core_rst_n, which meets
 its bound there. At SS the worst hold is the scan_in[0] port into the first flop of its chain.
-The flow's final report gives -0.1 ps of func hold at SS, so the sign-off times this port path
-tighter than the flow's SDC does. The difference was not traced in this session.
+The sign-off's SDC counts the port's input delay from the clock pin of
+u_xoff.u_stop_to_rx.first_stage[117]_reg, which the tree reaches at 333 ps, while the capturing
+flop sits behind the rx input's clock gate and is clocked at 397 ps. The data arrives through one
+input buffer at 396 ps, 19.1 ps before the hold requirement. The flow's final report gives -0.1 ps
+of func hold at SS, so its own reference pin for the port differs; that was not traced further.
 
 The mutant check runs the bench of commit d0e7a59, which has no links run yet, so its three survivors
 are those of run mutants-02. The DRC deck finds 13 rules broken that stock blocks keep, against 17 on
