@@ -8,7 +8,8 @@ at 01:44 on 2026-12-24, with the project's own checks beside it. The run judges 
 What the tool said
 ------------------
 
-The verdicts printed by 04:00, in their order, with the misses (shortened)::
+The verdicts printed by 04:35, in their order, with the misses (shortened; electrical gives the same
+figures in shift as in func, and TT lies between)::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
@@ -46,6 +47,47 @@ The verdicts printed by 04:00, in their order, with the misses (shortened)::
            note: activity comes from a run without cell delays, so glitch power is left out
            note: the power of fakeram7_256x256, fakeram7_256x32, fakeregfile_128x64, fakeregfile_64x64 is only wh
    PASS  grid         7 of 7 items passed, 7421 s
+   OPEN  electrical   1 of 13 items passed, 8224 s
+           fail slew/func/SS: 418 pins over; worst _292004_/B 0.3977 ns (at most 0.32), _293080_/B 0.3973 ns (at
+           fail capacitance/func/SS: 1 pins over; worst _265018_/Y 26.59 fF (at most 23.04)
+           fail slew/func/FF: 237 pins over; worst _292004_/B 0.4064 ns (at most 0.32), _293080_/B 0.406 ns (at m
+           fail capacitance/func/FF: 1 pins over; worst _265018_/Y 26.82 fF (at most 23.04)
+           note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 8239 s
+   OPEN  slack        33 of 42 items passed, 8256 s
+           fail recovery/func/SS: -0.055775 ns (at least 0), core_rst_n to u_core_reset_sync.first_stage_reg/SETN
+           fail setup/func/SS: -0.73655 ns (at least 0), u_scheduler.best_key[146]_reg/QN to u_scheduler.count[13
+           fail hold/func/SS: -0.019098 ns (at least 0), scan_in[0] to u_rx_input.port_data[10]_reg/SI; 2 of 5476
+           fail setup/func/TT: -0.24325 ns (at least 0), u_scheduler.grant_group[12]_reg/QN to u_scheduler.count[
+           fail hold/func/TT: -0.012891 ns (at least 0), scan_in[0] to u_rx_input.port_data[10]_reg/SI; 3 of 5476
+           fail hold/func/FF: -0.013366 ns (at least 0), u_reassembly.ctx_write_word[16]_reg/QN to u_reassembly.g
+           fail hold/shift/SS: -0.000138 ns (at least 0), u_issue.u_output.g_skid[2].entry_data[403]_reg/QN to u_
+           fail hold/shift/TT: -0.003205 ns (at least 0), u_issue.u_output.g_skid[0].entry_data[305]_reg/QN to u_
+           fail hold/shift/FF: -0.013366 ns (at least 0), u_reassembly.ctx_write_word[16]_reg/QN to u_reassembly.
+           note: paths that touch fakeram7_256x256, fakeram7_256x32, fakeregfile_128x64 and 1 more are estimates:
+   PASS  corners      11 of 11 items passed, 8256 s
+           note: one set of RC rules serves the slow and the fast corner
+
+The slack check in full:
+
+=========================  ============  ======================  ===========================================================
+Item                       Worst         Endpoints that miss     Worst path
+=========================  ============  ======================  ===========================================================
+setup func SS              -736.6 ps     10,253 of 55,028        u_scheduler.best_key[146]_reg to u_scheduler.count[1358]_reg
+setup func TT              -243.3 ps     4,758 of 55,028         u_scheduler.grant_group[12]_reg to u_scheduler.count[1358]_reg
+setup func FF              met
+hold func SS               -19.1 ps      2 of 54,762             scan_in[0] to u_rx_input.port_data[10]_reg/SI
+hold func TT               -12.9 ps      3 of 54,762             scan_in[0] to u_rx_input.port_data[10]_reg/SI
+hold func FF               -13.4 ps      80 of 54,762            u_reassembly.ctx_write_word[16]_reg to the context file's wdata_in[16]
+hold shift SS              -0.1 ps       1 of 55,028             u_issue.u_output.g_skid[2] entry_data[403] to [395] (SI)
+hold shift TT              -3.2 ps       2 of 55,028             u_issue.u_output.g_skid[0] entry_data[305] to [304] (SI)
+hold shift FF              -13.4 ps      79 of 55,028            as hold func FF
+recovery func SS           -55.8 ps      4 of 8                  core_rst_n to u_core_reset_sync.first_stage_reg/SETN
+=========================  ============  ======================  ===========================================================
+
+Setup in shift and recovery at TT and FF pass. Against signoff-02's timer reports on route-07's
+GDS, setup at TT is 59 ps worse and the reset's recovery 246 ps better, with clk_core's insertion
+delay down from 850 to 589 ps.
 
 The timer's own reports, read from ``timing/MODE/CORNER/*.rpt`` of the run's folder at 04:00, after
 five of the six views had been written and before the run judged them (report figures, not
