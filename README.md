@@ -33,13 +33,14 @@ layout in the kit, in grey outline.
 | Grants, one channel alone | 1000 per 1000 clk_core cycles | 1000 | sign-off bench, run route-05 |
 | EOP to first word | at most 24 clk_core cycles | 18 | sign-off bench, run route-05 |
 | Tag loop | at most 10 clk_core cycles | 7 | sign-off bench, run route-05 |
-| Setup, clk_core | slack 0 at SS, TT and FF | -736.6 ps at SS (open); -726.5 ps at SS, -184.2 ps at TT, +26.9 ps at FF on the GDS of run route-07 | flow final report, run route-09 (commit d0e7a59); sign-off timer's reports, run signoff-02 (commit 86a22dd), before its verdict |
+| Setup, clk_core | slack 0 at SS, TT and FF | -736.6 ps at SS (10,253 endpoints), -243.3 ps at TT, met at FF (open) | sign-off slack, run signoff-03 on the GDS of run route-09 (commit d0e7a59) |
 | Setup, rx_clk | slack 0 | +156.8 ps at SS | flow final report, run route-09 (commit d0e7a59) |
 | Setup, scan_clk | slack 0 | +5,299.2 ps at SS | flow final report, run route-09 |
-| Hold, func | slack 0 | -13.4 ps at FF (79 endpoints, the context register file's write data worst), -0.1 ps at SS; no ECO ran (open) | flow final report, run route-09 (commit d0e7a59) |
-| Hold, shift | slack 0 | +19.0 ps at SS, -13.4 ps at FF (49 endpoints) (open); -9.9 ps at SS on the GDS of run route-07 | flow final report, run route-09 (commit d0e7a59); sign-off timer's reports, run signoff-02 |
-| Recovery | slack 0 | the reset's max_delay path from core_rst_n 302 ps late at SS (open); -535 ps in run route-05 | sign-off timer's reports, run signoff-02, before its verdict; sign-off slack, run route-05 |
+| Hold, func | slack 0 | -19.1 ps at SS and -12.9 ps at TT on scan_in[0], -13.4 ps at FF (80 endpoints, the context register file's write data); no ECO ran (open) | sign-off slack, run signoff-03 |
+| Hold, shift | slack 0 | -0.1 ps at SS, -3.2 ps at TT, -13.4 ps at FF (79 endpoints) (open) | sign-off slack, run signoff-03 |
+| Recovery | slack 0 | core_rst_n into its synchronizer 55.8 ps late at SS, met at TT and FF (open); -302 ps on the GDS of run route-07 | sign-off slack, run signoff-03; timer reports, run signoff-02 |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07 |
+| Slew and capacitance | within the library limits | 418 pins over the slew limit at SS (worst 0.406 ns against 0.32 at FF), one pin over its capacitance limit (open) | sign-off electrical, run signoff-03 |
 | Insertion delay at SS | 350 ps | clk_core 589 ps, rx_clk 435 ps at the latest sink (open); 850 and 1,082 ps in run route-05 | clock report, run route-09 (commit d0e7a59) |
 | Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew clk_core 167 ps, rx_clk 198 ps at SS (103 and 101 ps at FF); offsets missed by up to 86 ps at SS and 51 ps at FF (open) | clock report, run route-09 |
 | Hold buffers | at most 10% of cell area | 1.6% (6,957 cells, 507.2 um2) | cell report, run route-09 |
