@@ -140,4 +140,9 @@ lockup-latch chain of run scan-02.
 Not yet printed
 ---------------
 
-The rest of the checks had not printed a verdict at this record's last commit.
+At 04:45, ir, routing, clocks, sdc, constrained, exceptions, macros, levels, goals, faults and record
+had printed no verdict. The timer's audit of the six views runs one view at a time on one thread.
+The shift SS audit started at 04:05 and had written 58,880 lines by 04:45, and the func SS audit
+had not started. The working session ends at 05:48, which stops the run. Whatever of these checks
+had not printed by this record's last commit has no verdict from this run, and runs/signoff.csv
+is not written unless the run ends.
