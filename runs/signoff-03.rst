@@ -137,12 +137,19 @@ They ran beside the sign-off run on route-09's final database, and ended by 03:3
 Every chain shifts its pattern. The scan check fails on balance alone, since this commit predates the
 lockup-latch chain of run scan-02.
 
+The supply analysis of VDD (``ir/VDD.log`` of the run, written at about 05:15, before the ir
+check's verdict)::
+
+   Worstcase voltage: 6.37e-01 V
+   Worstcase IR drop: 6.32e-02 V
+   Percentage drop  : 9.03 %
+
 Not yet printed
 ---------------
 
-At 04:45, ir, routing, clocks, sdc, constrained, exceptions, macros, levels, goals, faults and record
+At 05:20, ir, routing, clocks, sdc, constrained, exceptions, macros, levels, goals, faults and record
 had printed no verdict. The timer's audit of the six views runs one view at a time on one thread.
-The shift SS audit started at 04:05 and had written 58,880 lines by 04:45, and the func SS audit
-had not started. The working session ends at 05:48, which stops the run. Whatever of these checks
+The shift SS audit ran from 04:05 to about 04:54 (116,860 lines), the VDD analysis then took
+about 20 minutes, and the func SS audit started at about 05:15. The working session ends at 05:48, which stops the run. Whatever of these checks
 had not printed by this record's last commit has no verdict from this run, and runs/signoff.csv
 is not written unless the run ends.

@@ -46,7 +46,7 @@ layout in the kit, in grey outline.
 | Hold buffers | at most 10% of cell area | 1.6% (6,957 cells, 507.2 um2) | cell report, run route-09 |
 | Idle power | at most 15% of full load | 54.6%: 26.0 against 47.7 mW of standard cells at TT, an estimate with abstract SRAM views (open) | power ratio, run route-09 |
 | SLVT cells | at most 35% | 0% (LVT and RVT only) | cell report, run route-09 |
-| Static IR drop | 2% per rail | VDD 8.96% (62.7 mV) on a layout whose dirty routing shorts VDD to VSS (open) | sign-off ir, run route-05 |
+| Static IR drop | 2% per rail | VDD 9.03% (63.2 mV) on a layout whose dirty routing shorts VDD to VSS, from the ir check's log before its verdict (open); 8.96% in run route-05 | sign-off ir log, run signoff-03 (commit d0e7a59) |
 | Router and DRC | none | 96,258 router violations after one iteration, 13,337 of them shorts (open); on the GDS of run route-07, 17 deck rules broken in 157 sampled windows (M4.S.2 421 markers) and 6,784 shorts, VDD to VSS among them | run route-09 (commit d0e7a59); sign-off drc and lvs, run signoff-02 (commit 86a22dd) |
 | Cells | about 50,000; the size check allows 150,000 | 163,270 after synthesis, buffers and ties aside (open) | sign-off size, run signoff-02 (commit 86a22dd) |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 with bench run links; 29 of 30, 18 of 20 before it | sign-off mutants, run mutants-03 (commit 6f76248); run signoff-02 |
