@@ -121,9 +121,7 @@ module iarb_reassembly
   logic                 start_drop;
   logic                 discard;
   logic                 preferred;
-  logic                 last_line;
   logic                 packet_ram;
-  logic                 line_ram;
   logic [1:0]           reader_busy;
   logic [1:0]           bank_any;
   logic [1:0]           bank_ok;
@@ -158,7 +156,6 @@ module iarb_reassembly
   logic [7:0]           list_free [2][2];
   logic [8:0]           bank_free [2];
   logic                 more_free_bank;
-  logic                 last_ram;
 
   // Enqueue queue
   logic                  queue_valid;
@@ -283,12 +280,10 @@ module iarb_reassembly
   assign preferred = start ? more_free_bank : !ctx_previous[8];
 
   // Choose the link RAM of the new line.
-  // A packet's lines use the RAM opposite its channel's last enqueued line, so that its own entry post and the
-  // descriptor post of its enqueue go to different RAMs. Lines known to be last alternate between the RAMs, which
-  // spreads the next packets of channels that close in lock step over both.
-  assign last_line = s1_eop || (append && ctx_count == 8'(MAX_PACKET_LINES - 1));
+  // A packet's lines, its last line too, use the RAM opposite its channel's last enqueued line. Its own entry post
+  // and the descriptor post of its enqueue then go to different RAMs, and each channel's descriptor posts and
+  // dequeue reads alternate between the RAMs packet by packet, whatever the order in which channels close.
   assign packet_ram = close_old ? !ctx_previous[0] : !tail_ram_q;
-  assign line_ram = last_line ? last_ram : packet_ram;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -326,8 +321,8 @@ module iarb_reassembly
     end
   end
 
-  assign bank = choice_bank[preferred][line_ram];
-  assign ram = choice_ram[preferred][line_ram];
+  assign bank = choice_bank[preferred][packet_ram];
+  assign ram = choice_ram[preferred][packet_ram];
 
   // Only the reader's bank has a free line, so the write takes it and the read waits
   assign read_hold = line_ok && !bank_ok[0] && !bank_ok[1];
@@ -423,12 +418,16 @@ module iarb_reassembly
 
   assign open_channels = open_flags;
 
-  // Track the link RAM of each channel's last enqueued line
+  // Track the link RAM of each channel's last enqueued line.
+  // The flags reset to the parity of the channel number, so that channels that differ in one bit start in
+  // opposite RAMs and channels that start in step split evenly, in channel order and at power-of-two strides.
   assign tail_ram_next = close_new ? new_line[0] : old_enqueue ? ctx_previous[0] : tail_ram_q;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      tail_ram <= '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        tail_ram[c] <= ^c[CHAN_BITS-1:0];
+      end
     end else if (s1_valid) begin
       tail_ram[s1_chan] <= tail_ram_next;
     end
@@ -484,11 +483,9 @@ module iarb_reassembly
   always_ff @(posedge clock) begin
     if (reset) begin
       more_free_bank <= 1'b0;
-      last_ram <= 1'b0;
       free_lines <= 10'd512;
     end else begin
       more_free_bank <= bank_free[1] > bank_free[0];
-      last_ram <= last_ram ^ close_new;
       free_lines <= {1'b0, bank_free[0]} + {1'b0, bank_free[1]};
     end
   end
