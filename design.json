@@ -83,7 +83,7 @@
       "+test=ready",
       "+test=config",
       "+test=weights",
-      "+test=links"
+      "+test=links +lock_step_order=round_robin"
     ]
   },
   "spec": "doc/interface.rst",
