@@ -129,12 +129,15 @@ A packet's first line goes to the bank with more free lines, and each later line
 bank opposite the channel's previous line. Chains therefore alternate banks, and so do the
 reads of a packet.
 
-Every line of a packet wants the link RAM opposite the tail RAM flag of its channel, that is,
-opposite the RAM of the last line of the channel's last enqueued packet. The exception is a line
-that is known to be the packet's last when it is written (an EOP burst, or the 144th line). Such a
-line takes the RAM in turn, from a flag that flips at every closing line. The wanted RAM keeps the
-entry posts of a packet out of the RAM of the descriptor post that its enqueue causes. The turns
-spread the next packets of channels that close in lock step over both RAMs.
+Every line of a packet, its last line included, wants the link RAM opposite the tail RAM flag of
+its channel, that is, opposite the RAM of the last line of the channel's last enqueued packet. The
+wanted RAM keeps the entry posts of a packet out of the RAM of the descriptor post that its enqueue
+causes. It also makes the packets of each channel alternate between the RAMs. A channel's
+descriptor posts go to its tail's RAM and its dequeue reads to its head's RAM, so both alternate
+too, in whatever order the channels close. The tail RAM flags reset to the parity of the channel
+number (the XOR of its eight bits), so that channels that start in step split evenly over the two
+RAMs, both in channel order, which is the scheduler's order among equal tags, and at strides of two,
+four or more channels.
 
 The four free lists (two banks, two link RAMs) each offer a line, and the choice runs down this
 table. It is worked out from registers for every preference and wanted RAM, so that the bits that
@@ -492,6 +495,12 @@ Single-line packets backlogged on many channels keep both link RAMs busy about 9
 because every grant reads a descriptor and every enqueue posts one. A queue then reaches about
 eight slots, one below its drain level, so the readers are not refused. A refused dequeue read
 would cost the scheduler a grant.
+
+The even split of that load rests on the channels' phases. Each channel alternates with its own
+packets, so channels whose packet counts since reset differ in parity can put more than half of
+one round of grants in one RAM. Random traffic leaves the phases spread at random, and a queue
+then reaches its drain level now and then. The links bench run in random order shows this on one
+seed in twelve (run links-01).
 
 The outputs are registers with a synchronous reset. When ``core_rst_n`` falls, ``npu_valid`` keeps
 its value until the next clock edge.
