@@ -187,3 +187,7 @@ The RTL is frozen at commit 5750f94, whose RTL files are those of commit af17e08
 RTL change needs a reason from a report, a review row or a failing test, and is recorded with it in
 ``runs/``. Coverage runs in CI with the bench and the mutants (``make test``). The netlist of this
 commit is the one that run route-04 takes into routing.
+
+Commit 6cc7fcf makes a packet's last line take the link RAM opposite its channel's tail, like its
+other lines, because lock-step traffic in round-robin order left gaps on the NPU bus that the
+interface specification does not allow (run links-01).

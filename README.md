@@ -16,7 +16,8 @@ gives the cuts for the next RTL change.
 
 Since route-09, the scan chains are balanced (run scan-02, 1,614 to 1,615 flops on the placed netlist, chain 0
 across both domains behind a lockup latch) and the bench's links run catches the last three mutants (run
-mutants-03, 30 of 30); neither has been through a routed run yet.
+mutants-03, 30 of 30). The link RAM change of run links-01 followed, after which mutant 1 survives again (29
+of 30). None of them has been through a routed run yet.
 
 ![Routed layout of iarb](doc/layout.png)
 
@@ -49,7 +50,7 @@ layout in the kit, in grey outline.
 | Static IR drop | 2% per rail | VDD 9.03% (63.2 mV) on a layout whose dirty routing shorts VDD to VSS, from the ir check's log before its verdict (open); 8.96% in run route-05 | sign-off ir log, run signoff-03 (commit d0e7a59) |
 | Router and DRC | none | 96,258 router violations after one iteration, 13,337 of them shorts (open); on the GDS of run route-07, 17 deck rules broken in 157 sampled windows (M4.S.2 421 markers) and 6,784 shorts, VDD to VSS among them | run route-09 (commit d0e7a59); sign-off drc and lvs, run signoff-02 (commit 86a22dd) |
 | Cells | about 50,000; the size check allows 150,000 | 163,270 after synthesis, buffers and ties aside (open) | sign-off size, run signoff-02 (commit 86a22dd) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 with bench run links; 29 of 30, 18 of 20 before it | sign-off mutants, run mutants-03 (commit 6f76248); run signoff-02 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 since the link RAM change, mutant 1 surviving; 30 of 30, 20 of 20 when bench run links was added | sign-off mutants, run links-01 (commit 2b00a10); run mutants-03 (commit 6f76248) |
 | Gate-level bench | passes on the synthesized and final netlists | 22 of 22 | sign-off gatesim, run signoff-02 (commit 86a22dd) |
 | Equivalence | final netlist equal to the synthesized one and the RTL | proved (equiv 6 of 6) in run signoff-02; rtl 6 of 6 in run route-05 | sign-off, runs signoff-02 and route-05 |
 | Scan shift | every chain, balanced within 10% | all 16 chains of the final netlist of run route-09 shift, 1,087 to 1,650 flops, 34.1% apart (open); the placed netlist of commit a830a7b has 1,614 to 1,615 flops (0.1% apart), chain 0 across both domains behind a lockup latch | scan shift, run route-09 (commit d0e7a59); scan shift and floorplan check, run scan-02 |
@@ -74,6 +75,10 @@ run route-04).
 Commits aaba127 and d26b819 change the scheduler's head macros after the freeze, because the workload run
 granted only 940 times per 1,000 cycles (run grants-01). Runs route-05 and signoff-01 come from the frozen
 netlist without them.
+
+Commit 6cc7fcf gives a packet's last line the link RAM opposite its channel's tail, as its other lines have,
+because the links run in round-robin order sent 827 packets per 1,000 cycles with gaps that the NPU bus rule
+does not allow (run links-01).
 
 ## Use
 
