@@ -2422,24 +2422,19 @@ module iarb_tb;
 
   // Link writes piled up in one link RAM, and link load in lock step
   task automatic run_links();
+    int held_channels[4] = '{1, 2, 4, 7};
+    int end_channels[$];
+    int next_end_channel = 32;
     string order;
     traffic_defaults();
     ready_mode = READY_HIGH;
 
-    // Close eight single-line packets in turn from reset. Last lines alternate between the two link
-    // RAMs in the order of closure, so channels 1, 3, 5 and 7 end in RAM 1 and their next packets take RAM 0.
-    note("single-line packets on channels 0 to 7 in turn");
-    pick_mode = PICK_FIRST;
-    for (int chan = 0; chan < 8; chan++) begin
-      queue_packet(chan, 1 + chan);
-    end
-    wait_drained();
-
-    // Hold 256 lines open, which leaves no free line of RAM 0 for the rest of the phase
-    note("64-line packets held open on channels 1, 3, 5 and 7");
+    // Hold 256 lines open in RAM 0, which leaves no free line of RAM 0 for the rest of the phase.
+    // Channels 1, 2, 4 and 7 have odd parity, so their tail RAM flags reset to 1 and their first packets take RAM 0.
+    note("64-line packets held open on channels 1, 2, 4 and 7 from reset");
     pick_mode = PICK_ROUND_ROBIN;
-    for (int chan = 1; chan < 8; chan += 2) begin
-      queue_packet(chan, 64 * LINE_BYTES, -1, -1, 1'b1, 1'b0);
+    foreach (held_channels[index]) begin
+      queue_packet(held_channels[index], 64 * LINE_BYTES, -1, -1, 1'b1, 1'b0);
     end
     wait_sent();
     core_cycles(100);
@@ -2447,7 +2442,18 @@ module iarb_tb;
     // Grant a single-line backlog while link writes arrive back to back
     pick_mode = PICK_FIRST;
     for (int round = 0; round < 8; round++) begin
-      note($sformatf("link write burst %0d of 8 behind a single-line backlog on channels 16 to 23", round + 1));
+      // Take five new channels of even parity for the 3-line ends.
+      // Their tail RAM flags are still 0, so their lines want RAM 1 and each end burst posts a pair entry there.
+      // Once a packet has closed in RAM 1, the channel wants RAM 0, and its displaced lines post their entries early.
+      end_channels.delete();
+      while (end_channels.size() < 5) begin
+        if (!(^next_end_channel[7:0])) begin
+          end_channels.push_back(next_end_channel);
+        end
+        next_end_channel++;
+      end
+      note($sformatf("link write burst %0d of 8 behind a single-line backlog on channels 16 to 23, 3-line ends on %0d, %0d, %0d, %0d and %0d",
+                     round + 1, end_channels[0], end_channels[1], end_channels[2], end_channels[3], end_channels[4]));
       ready_mode = READY_LOW;
       for (int count = 0; count < 7; count++) begin
         for (int chan = 16; chan < 24; chan++) begin
@@ -2455,13 +2461,13 @@ module iarb_tb;
         end
       end
 
-      // Open packets of one line on channels 16 to 18 and of two lines on 48 to 52
+      // Open packets of one line on channels 16 to 18 and of two lines on the end channels
       for (int chan = 16; chan < 19; chan++) begin
         queue_burst(chan, 1'b1, 1'b0, 0, 1'b0);
       end
-      for (int chan = 48; chan < 53; chan++) begin
-        queue_burst(chan, 1'b1, 1'b0, 0, 1'b0);
-        queue_burst(chan, 1'b0, 1'b0, 0, 1'b0);
+      foreach (end_channels[index]) begin
+        queue_burst(end_channels[index], 1'b1, 1'b0, 0, 1'b0);
+        queue_burst(end_channels[index], 1'b0, 1'b0, 0, 1'b0);
       end
       wait_sent();
       core_cycles(20);
@@ -2478,8 +2484,8 @@ module iarb_tb;
       for (int chan = 19; chan < 24; chan++) begin
         queue_burst(chan, 1'b1, 1'b1, chan - 10, 1'b0);
       end
-      for (int chan = 48; chan < 53; chan++) begin
-        queue_burst(chan, 1'b0, 1'b1, chan - 31, 1'b0);
+      foreach (end_channels[index]) begin
+        queue_burst(end_channels[index], 1'b0, 1'b1, 17 + index, 1'b0);
       end
       for (int count = 0; count < 2; count++) begin
         for (int chan = 16; chan < 24; chan++) begin
@@ -2494,8 +2500,8 @@ module iarb_tb;
         fail($sformatf("link write burst %0d: %0d packets never left", round + 1, outstanding_firm));
       end
     end
-    for (int chan = 1; chan < 8; chan += 2) begin
-      queue_burst(chan, 1'b0, 1'b1, 5 + chan / 2, 1'b0);
+    foreach (held_channels[index]) begin
+      queue_burst(held_channels[index], 1'b0, 1'b1, 5 + index, 1'b0);
     end
     wait_drained();
 
