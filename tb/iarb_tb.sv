@@ -2506,7 +2506,7 @@ module iarb_tb;
     wait_drained();
 
     // Keep the buffer below half full, where no write may take a cycle from the reader.
-    // Other orders than channel order are kept for the open miss of the lock-step traffic.
+    // CI sends this phase in round-robin order, so that channels close in another order than they are granted.
     order = "channel";
     void'($value$plusargs("lock_step_order=%s", order));
     note($sformatf("single-line packets in lock step on channels 128 to 159, %s order", order));
