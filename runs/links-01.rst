@@ -112,21 +112,99 @@ The run in CI now sends the lock-step phase in round-robin order
 seed before the fix, while random order depends on the seed. The bench allows twelve runs, so the
 entry replaces the links run in channel order.
 
+Bench change for mutant 1
+-------------------------
+
+The fix let mutant 1 of the default draw survive again. Its function check on commit 2b00a10 is
+above, and the mutant check alone on commit 2badb00 gave the same::
+
+   signoff run signoff/iarb.toml --only mutants -j 3 --out build/signoff/mutants
+
+   PASS  mutants      2 of 2 items passed, 888 s
+           note: survivor 1 (all): rtl/iarb_link_queue.sv:54: bit 0 of 'index[i]' inverted, in the logic of u_link_ram.g_ram[1].u_queue.hits (Yosys's $memrd_v2, pin DATA, bit 0 of 8)
+
+   all       96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control   100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The first phase of the links run was built for the turn flag, which put channels 1, 3, 5 and 7 in
+RAM 1 so that their held packets filled RAM 0. Under the parity reset, channels 3 and 5 end in
+RAM 1 and channels 1 and 7 in RAM 0, so the held lines took both RAMs and no queue filled past
+slot 11. Commit 40f4ddb rebuilds the phase on the placement rule of the buffer page:
+
+1. The 64-line packets are held from reset on channels 1, 2, 4 and 7. Each has an odd number of
+   set bits, so its tail RAM flag resets to 1 and all 64 lines take RAM 0. The 256 lines fill
+   RAM 0, and every later line and link post of the phase goes to RAM 1. The single-line packets
+   on channels 0 to 7 that set the turn flag are gone.
+2. The 3-line ends of each round move to five channels of even parity that have not sent before
+   (33 to 40 in the first round, 102 to 111 in the eighth). Their flags are 0, so their lines want
+   RAM 1 and are not displaced, and each end burst posts the pair entry of its first line in the
+   same cycle as a descriptor post. A channel whose packet has closed in RAM 1 wants RAM 0, and its
+   displaced lines post their entries one burst early, which the end burst then does not repeat.
+   On channels 48 to 52 only 48 and 51 have even parity, and only in the first round.
+
+The probe top printed the queue of RAM 1 on every clk_core cycle. The middle column has step 1
+alone, with the ends still on channels 48 to 52. Channel, random and round-robin order give the
+same figures, since the phase comes before the lock-step traffic.
+
+=====================================================  ===============  ===============
+Seed 1, first phase of the links run                   Step 1 alone     Commit 40f4ddb
+=====================================================  ===============  ===============
+Most slots in RAM 1's queue                            11               13
+Rounds in which slot 11 is used                        1 of 8           8 of 8
+Cycles with slot 11 in use                             31               220
+Link reads of slot 11's line or its index neighbour    1                3
+=====================================================  ===============  ===============
+
+The bench of commit 40f4ddb against the tool's mutated netlist (``mutants/runs/1.log.cmd`` of the
+check above, built with the new bench) fails in the first round, in every order and on seeds 1 to
+3::
+
+   BENCH FAIL links: channel 33 packet 0 word 1: byte 0 is 6f, sent ef (at 677554 ps)
+
+The unmutated netlist passes in the same nine runs, except random order on seed 2, which is the
+miss below. Step 1 alone also caught the mutant (``channel 20 packet 4: npu_len 29, expected
+49``), but on a single read. On the RTL the links run passes in channel, random and round-robin
+order with seed 1 and in round-robin order with seeds 2 and 3. It now ends at 7,569 ns of
+simulated time instead of 7,823 ns.
+
+The function checks on commit 962648f, which adds the README changes to 40f4ddb::
+
+   signoff run signoff/iarb.toml --only bench,mutants,coverage -j 3 --out build/signoff/function
+
+   PASS  bench        17 of 17 items passed, 247 s
+   PASS  coverage     3 of 3 items passed, 267 s
+   PASS  mutants      2 of 2 items passed, 894 s
+
+   lines     99.751 % (at least 90), 1202 of 1205 covered
+   branches  98.198 % (at least 90), 436 of 444 covered
+   all       100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control   100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+
+``mutants.csv`` gives mutant 1 as caught by ``test=links,lock_step_order=round_robin``, with the
+failure line above. The bench check gave no note on its time. Its twelve runs took 37.6 s of wall
+time together, three at a time on a shared machine, against 35.1 s for the same runs of the bench
+before the change in the mutant check above. The links run took 1.7 s against 2.2 s. The other
+runs did not change and vary with the load on the machine (weights 6.4 s against 8.8 s, latency
+4.5 s against 3.6 s).
+
+=========================================  ===============  ===============
+Mutant check                               Commit 2badb00   Commit 962648f
+=========================================  ===============  ===============
+Mutant 1, link_queue.sv:54, RAM 1 slot 11  survived         caught, links
+All modules                                29 of 30         30 of 30
+Control logic                              20 of 20         20 of 20
+=========================================  ===============  ===============
+
 What was not checked
 --------------------
 
-Random order still fails on seed 2, at 997, with 9 refused dequeue reads. Each channel alternates
+Random order still fails on seed 2, at 997 with 9 refused dequeue reads, and at 998 with the first
+phase of commit 40f4ddb, which changes the buffer's state when the lock-step traffic starts. Seeds 1
+and 3 to 12 give 1000 with both benches. Each channel alternates
 from its own phase, and random traffic leaves the phases spread at random, so one round of grants
 can hold more than half of its reads in one RAM. The same holds for channels in step whose packet
 counts since reset differ in parity, which no bench run sets up. The miss stays in
 ``signoff/pending`` under lock-step-order.
 
-Mutant 1 survives again. The first phase of the links run was built for the placement before the
-fix, which put channels 1, 3, 5 and 7 in RAM 1 so that their held packets filled RAM 0. With the new
-reset flags channels 3 and 5 end in RAM 1 and channels 1 and 7 in RAM 0, so the held lines take both
-RAMs and that phase no longer piles link writes into one queue past slot 11. The phase still passes
-on the scoreboard, and the mutant check stays above its limits. Run mutants-03 named this
-dependence. A pile-up that catches mutant 1 again needs that phase to fill RAM 1 under the new
-placement, which is a change to the bench and was not made here.
-
-Synthesis, timing, gate-level simulation and equivalence were not run on the fix.
+Synthesis, timing, gate-level simulation and equivalence were not run on the fix, and gate-level
+simulation was not run with the new first phase. The mutant check used the default draw only.

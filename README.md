@@ -16,8 +16,9 @@ gives the cuts for the next RTL change.
 
 Since route-09, the scan chains are balanced (run scan-02, 1,614 to 1,615 flops on the placed netlist, chain 0
 across both domains behind a lockup latch) and the bench's links run catches the last three mutants (run
-mutants-03, 30 of 30). The link RAM change of run links-01 followed, after which mutant 1 survives again (29
-of 30). None of them has been through a routed run yet.
+mutants-03, 30 of 30). The link RAM change of run links-01 followed, after which mutant 1 survived until the
+links run's first phase was rebuilt on the new placement (30 of 30 again). None of them has been through a
+routed run yet.
 
 ![Routed layout of iarb](doc/layout.png)
 
@@ -50,7 +51,7 @@ layout in the kit, in grey outline.
 | Static IR drop | 2% per rail | VDD 9.03% (63.2 mV) on a layout whose dirty routing shorts VDD to VSS, from the ir check's log before its verdict (open); 8.96% in run route-05 | sign-off ir log, run signoff-03 (commit d0e7a59) |
 | Router and DRC | none | 96,258 router violations after one iteration, 13,337 of them shorts (open); on the GDS of run route-07, 17 deck rules broken in 157 sampled windows (M4.S.2 421 markers) and 6,784 shorts, VDD to VSS among them | run route-09 (commit d0e7a59); sign-off drc and lvs, run signoff-02 (commit 86a22dd) |
 | Cells | about 50,000; the size check allows 150,000 | 163,270 after synthesis, buffers and ties aside (open) | sign-off size, run signoff-02 (commit 86a22dd) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 since the link RAM change, mutant 1 surviving; 30 of 30, 20 of 20 when bench run links was added | sign-off mutants, run links-01 (commit 2b00a10); run mutants-03 (commit 6f76248) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 with the links run's first phase rebuilt for the link RAM change; 29 of 30, 20 of 20 with the change before it, mutant 1 surviving | sign-off mutants, run links-01 (commits 962648f and 2b00a10); run mutants-03 (commit 6f76248) |
 | Gate-level bench | passes on the synthesized and final netlists | 22 of 22 | sign-off gatesim, run signoff-02 (commit 86a22dd) |
 | Equivalence | final netlist equal to the synthesized one and the RTL | proved (equiv 6 of 6) in run signoff-02; rtl 6 of 6 in run route-05 | sign-off, runs signoff-02 and route-05 |
 | Scan shift | every chain, balanced within 10% | all 16 chains of the final netlist of run route-09 shift, 1,087 to 1,650 flops, 34.1% apart (open); the placed netlist of commit a830a7b has 1,614 to 1,615 flops (0.1% apart), chain 0 across both domains behind a lockup latch | scan shift, run route-09 (commit d0e7a59); scan shift and floorplan check, run scan-02 |
