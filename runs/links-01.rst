@@ -206,5 +206,26 @@ can hold more than half of its reads in one RAM. The same holds for channels in 
 counts since reset differ in parity, which no bench run sets up. The miss stays in
 ``signoff/pending`` under lock-step-order.
 
-Synthesis, timing, gate-level simulation and equivalence were not run on the fix, and gate-level
-simulation was not run with the new first phase. The mutant check used the default draw only.
+Timing, gate-level simulation and equivalence were not run on the fix, and gate-level simulation
+was not run with the new first phase. The mutant check used the default draw only.
+
+Synthesis
+---------
+
+``make synth`` and ``signoff run ... --only size`` on commit 6cc7fcf, against the synthesis of the
+CI check of commit 51c9bfd, whose RTL is that of 2191e0a::
+
+   OPEN  size         1 of 2 items passed, 62 s
+           fail cells: 1.6452e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+
+==============================  ==============  ==============
+Synthesis                       51c9bfd         6cc7fcf
+==============================  ==============  ==============
+Cells                           163,859         165,112
+Flops (DFFHQNx1)                25,826          25,825
+Cell area                       37,458 um2      37,491 um2
+==============================  ==============  ==============
+
+The fix removes one flop and a select, and ABC maps the rest of the netlist differently (AOI22x1
+1,394 against 2,924, INVx1 13,845 against 15,094). The 1,253 cells more are that mapping's spread,
+not logic added. The size check stays open, as before the fix.

@@ -27,4 +27,4 @@ route-08,2026-12-23,056d6d0,global route,-709.6,-3348562.1,,,,-9.1,0,,,
 scan-02,2026-12-23,a830a7b,place,-567.9,-2743061.0,341.3,0.0,4902.5,29.6,,,,
 mutants-03,2026-12-24,6f76248,rtl,,,,,,,,,,
 route-09,2026-12-24,d0e7a59,final,-736.6,-3606048.8,156.8,0.0,5299.2,-13.4,0,96258,,230856
-links-01,2026-12-24,6cc7fcf,rtl,,,,,,,,,,
+links-01,2026-12-24,6cc7fcf,synth,,,,,,,,,37491,165112
