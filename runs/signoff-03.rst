@@ -153,3 +153,36 @@ The shift SS audit ran from 04:05 to about 04:54 (116,860 lines), the VDD analys
 about 20 minutes, and the func SS audit started at about 05:15. The working session ends at 05:48, which stops the run. Whatever of these checks
 had not printed by this record's last commit has no verdict from this run, and runs/signoff.csv
 is not written unless the run ends.
+
+The run's end
+-------------
+
+The same ``make signoff`` was started again at 06:17 in the same clone. Every flow stage was
+skipped by its input stamp, so the sign-off run began at once, and it ended at about 11:55 with
+the verdict below (later checks only; the earlier ones gave the figures above)::
+
+   FAIL  clocks       7 of 13 items passed, 14457 s
+           fail port_skew/func/SS/clk_core: 0.07792 ns (at most 0.05555), u_issue.u_output.out_data[226]_reg/CLK at 0.5591, mean 0.4812; 120 of 579 port registers over
+           fail port_skew/func/SS/rx_clk: 0.079776 ns (at most 0.0588), u_rx_input.port_data[385]_reg/CLK at 0.4352, mean 0.3554; 59 of 551 port registers over
+           fail slew/func/TT: 126.83 ps (at most 60), u_scheduler.g_tags[7].u_tags.tags[1]_reg/CLK; 386 of 25834 pins over
+   PASS  constrained  19 of 19 items passed, 14457 s
+   PASS  sdc          24 of 24 items passed, 14459 s
+   PASS  exceptions   3 of 3 items passed, 14454 s
+   PASS  power        5 of 5 items passed, 15142 s
+   PASS  macros       19 of 19 items passed, 15950 s
+   FAIL  ir           0 of 2 items passed, 16378 s
+           fail drop/VDD: 9.0337 % (at most 2), 63.2 mV at u_rx_fifo.g_macro[0].u_regfile.g_64x64.u_macro (30.34, 107.616)
+           fail drop/VSS: 8.5959 % (at most 2), 60.2 mV at u_rx_fifo.g_macro[2].u_regfile.g_64x64.u_macro (30.34, 137.616)
+   FAIL  routing      3 of 37 items passed, 20249 s
+           fail rules/Lef58EolKeepOut/M2: 38022 ...
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       29 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL iarb (not signed off): 20 passed; failed: routing, ir, clocks; open: size, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+clocks, ir and routing fail rather than stand open because commit d0e7a59 has no pending row
+for them. Rows iarb:clocks:port_skew/*, iarb:clocks:slew/*, iarb:routing and the VSS figure of
+iarb:ir were added after the run. The run wrote runs/signoff.csv, which is copied from the clone.
+The own checks ended as before (xstate PASS, cell report PASS, scan shift, power ratio and clock
+report FAIL with the figures above).
