@@ -10,7 +10,7 @@ closed with scheduled clock skew.
 a GDS in 3 hours 19 minutes, with the global-route hold repair at 0 ps of margin, detailed routing ended after
 its first iteration with 96,258 router violations, and no hold ECO (`GRT_HOLD_MARGIN=0 DRT_END_ITER=0 ECO=0`).
 On its extracted final database clk_core misses setup by 736.6 ps at SS and hold by 13.4 ps at FF, and shift
-hold misses by 13.4 ps at FF. Its sign-off run, signoff-03, followed in the same `make signoff`. The cell
+hold misses by 13.4 ps at FF. Its sign-off run, signoff-03, followed in the same `make signoff` and ended with SIGNOFF FAIL: 20 checks pass, clocks, ir and routing fail, and size, drc, lvs, slack and electrical stand open. The cell
 count, three times the plan's, is the cause that the size, timing and routing misses share, and run size-02
 gives the cuts for the next RTL change.
 
@@ -48,7 +48,7 @@ layout in the kit, in grey outline.
 | Hold buffers | at most 10% of cell area | 1.6% (6,957 cells, 507.2 um2) | cell report, run route-09 |
 | Idle power | at most 15% of full load | 54.6%: 26.0 against 47.7 mW of standard cells at TT, an estimate with abstract SRAM views (open) | power ratio, run route-09 |
 | SLVT cells | at most 35% | 0% (LVT and RVT only) | cell report, run route-09 |
-| Static IR drop | 2% per rail | VDD 9.03% (63.2 mV) on a layout whose dirty routing shorts VDD to VSS, from the ir check's log before its verdict (open); 8.96% in run route-05 | sign-off ir log, run signoff-03 (commit d0e7a59) |
+| Static IR drop | 2% per rail | VDD 9.03% (63.2 mV), VSS 8.60% (60.2 mV) on a layout whose dirty routing shorts VDD to VSS (open); 8.96% in run route-05 | sign-off ir log, run signoff-03 (commit d0e7a59) |
 | Router and DRC | none | 96,258 router violations after one iteration, 13,337 of them shorts (open); on the GDS of run route-07, 17 deck rules broken in 157 sampled windows (M4.S.2 421 markers) and 6,784 shorts, VDD to VSS among them | run route-09 (commit d0e7a59); sign-off drc and lvs, run signoff-02 (commit 86a22dd) |
 | Cells | about 50,000; the size check allows 150,000 | 163,270 after synthesis, buffers and ties aside (open) | sign-off size, run signoff-02 (commit 86a22dd) |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 with the links run's first phase rebuilt for the link RAM change; 29 of 30, 20 of 20 with the change before it, mutant 1 surviving | sign-off mutants, run links-01 (commits 962648f and 2b00a10); run mutants-03 (commit 6f76248) |
@@ -60,8 +60,8 @@ layout in the kit, in grey outline.
 
 Runs route-09 and signoff-03 are one `make signoff ROUTE_ANYWAY=1 DRT_END_ITER=0 ECO=0 THREADS=14
 ROUTE_THREADS=12 GRT_HOLD_MARGIN=0` in a clean checkout of commit d0e7a59 (runs/route-09.rst,
-runs/signoff-03.rst). No sign-off run has yet finished in its session (runs signoff-01 and signoff-02), so the
-table gives the flow's final reports where a sign-off verdict is missing.
+runs/signoff-03.rst). Run signoff-03 is the first sign-off run to finish, and the table gives the flow's final reports only where
+the sign-off measures nothing.
 
 Open items with their figures stand in `signoff/pending`, and the runs behind every figure in `runs/`.
 
