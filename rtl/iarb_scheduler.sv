@@ -88,10 +88,7 @@ module iarb_scheduler
   // sweep
   logic [2:0]                        sweep_position;
   logic [31:0]                       sweep_move_next;
-  logic [31:0]                       sweep_move;
-  logic [2:0]                        sweep_pair;
   logic [TAG_BITS-1:0]               sweep_tag;
-  logic [15:0]                       tag_enable;
 
   // Derive the minimum's inputs from the packet counts
   for (genvar c = 0; c < CHANNELS; c++) begin : g_state
@@ -321,47 +318,32 @@ module iarb_scheduler
   always_ff @(posedge clock) begin
     if (reset) begin
       sweep_position <= '0;
-      sweep_move <= '0;
-      sweep_pair <= '0;
       sweep_tag <= '0;
     end else begin
       sweep_position <= sweep_position + 3'd1;
-      sweep_move <= sweep_move_next;
-      sweep_pair <= sweep_position;
       sweep_tag <= last_tag;
     end
   end
 
-  // Open a group's clock gate one cycle ahead of an update or a sweep move
-  always_ff @(posedge clock) begin
-    for (int g = 0; g < 16; g++) begin
-      if (reset) begin
-        tag_enable[g] <= 1'b1;
-      end else begin
-        tag_enable[g] <= (sweep_position == 3'(g / 2) && sweep_move_next[16*(g%2) +: 16] != 16'd0)
-                      || (compute_valid && compute_chan[7:4] == 4'(g));
-      end
-    end
-  end
-
   for (genvar g = 0; g < 16; g++) begin : g_tags
-    logic [15:0] group_move;
+    logic [15:0] group_mark;
 
-    assign group_move = (sweep_pair == 3'(g / 2)) ? sweep_move[16*(g%2) +: 16] : 16'd0;
+    assign group_mark = (sweep_position == 3'(g / 2)) ? sweep_move_next[16*(g%2) +: 16] : 16'd0;
 
     iarb_scheduler_tags #(
       .TAG_BITS (TAG_BITS)
     ) u_tags (
-      .clock       (clock),
-      .reset       (reset),
-      .test_enable (test_enable),
-      .enable      (tag_enable[g]),
-      .write_valid (write_valid && write_chan[7:4] == 4'(g)),
-      .write_index (write_chan[3:0]),
-      .write_tag   (write_tag),
-      .sweep_move  (group_move),
-      .sweep_tag   (sweep_tag),
-      .tags        (tag_value[16*g +: 16])
+      .clock         (clock),
+      .reset         (reset),
+      .test_enable   (test_enable),
+      .compute_valid (compute_valid && compute_chan[7:4] == 4'(g)),
+      .compute_index (compute_chan[3:0]),
+      .sweep_mark    (group_mark),
+      .write_valid   (write_valid && write_chan[7:4] == 4'(g)),
+      .write_index   (write_chan[3:0]),
+      .write_tag     (write_tag),
+      .sweep_tag     (sweep_tag),
+      .tags          (tag_value[16*g +: 16])
     );
   end
 

@@ -17,7 +17,7 @@ Module                        Inside           Job
 ``iarb_scheduler_select``     scheduler        stage 2, correction and grant
 ``iarb_scheduler_node``       group, select    4-input all-pairs minimum node
 ``iarb_scheduler_compare``    node, select     key comparison
-``iarb_scheduler_tags``       scheduler (16)   tag flops of one group behind a clock gate
+``iarb_scheduler_tags``       scheduler (16)   tag flops of one group, a clock gate per channel
 ``iarb_scheduler_update``     scheduler        tag arithmetic and last_tag
 ``iarb_scheduler_dequeue``    scheduler        head macros, enqueue, dequeue, link reads
 ``iarb_scheduler_weights``    scheduler        inverse weights and their registers
@@ -284,11 +284,15 @@ A read is answered on ``cfg_read_data`` one cycle after ``cfg_read``. Any other 
 Clock gating
 ------------
 
-The tag flops of each group of 16 channels sit behind their own ``iarb_clock_gate``, and so do the
-weights. Each gate's enable is a flop decided one cycle ahead: a sweep mark in the group, the
-channel of a tag computed in the cycle before its write, or a weight write. Every enable is 1
-during reset, so that the gated flops reset. Without traffic, last_tag stands still, the sweep
-marks nothing and the gates stay closed.
+The tag flops of each channel sit behind an ``iarb_clock_gate`` of their own, and the weights of
+each group of 16 channels behind one gate. Each gate's enable is a flop decided one cycle ahead:
+a sweep mark of the channel or the channel of a tag computed in the cycle before its write, or a
+weight write. Every enable is 1 during reset, so that the gated flops reset. Without traffic,
+last_tag stands still, the sweep marks nothing and the gates stay closed.
+
+A tag gate opens only for an edge that writes its channel, so the tag flops have no hold path and
+load either the update's tag or the sweep tag on every edge that reaches them. The first edge
+after a reset still finds every tag gate open and loads the sweep tag, which is 0 then.
 
 Checks
 ------
