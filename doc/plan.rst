@@ -93,8 +93,10 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released through iarb_reset_sync.
 Every other flop has a synchronous reset, because the ASAP7 scan flops have no asynchronous
-one. Each reset is also synchronized into the other domain, and the FIFO's two sides agree on
-their pointers through the handshakes given in :doc:`units/periphery`.
+one. The scheduler's stage-1 registers are the exception. They load on every edge from counts
+and tags that reset, so they are known long before a core reset ends, and a reset would add a
+gate to each of their 1,072 bits. Each reset is also synchronized into the other domain, and the
+FIFO's two sides agree on their pointers through the handshakes given in :doc:`units/periphery`.
 
 Scan
 ----

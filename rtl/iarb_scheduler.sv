@@ -41,7 +41,8 @@ module iarb_scheduler
   logic [CHANNELS-1:0]               eligible;
   logic [CHANNELS-1:0]               multiple;
   logic [CHANNELS-1:0]               idle;
-  logic [8:0]                        enqueue_count;
+  logic                              enqueue_eligible;
+  logic                              enqueue_multiple;
   logic [15:0]                       enqueue_group;
   logic [15:0]                       enqueue_index;
   logic [15:0]                       clear_group;
@@ -123,24 +124,17 @@ module iarb_scheduler
       .inner_index   (group_inner_index)
     );
 
+    // Load the candidates on every edge
+    // They have no reset, because they settle from the reset counts and tags within three edges
+    // and a core reset lasts at least five. When it ends they hold ineligible candidates.
     always_ff @(posedge clock) begin
-      if (reset) begin
-        best_key[g] <= '0;
-        best_index[g] <= '0;
-        best_multiple[g] <= 1'b0;
-        outer_key[g] <= '0;
-        outer_index[g] <= '0;
-        inner_key[g] <= '0;
-        inner_index[g] <= '0;
-      end else begin
-        best_key[g] <= group_best_key;
-        best_index[g] <= group_best_index;
-        best_multiple[g] <= group_best_multiple;
-        outer_key[g] <= group_outer_key;
-        outer_index[g] <= group_outer_index;
-        inner_key[g] <= group_inner_key;
-        inner_index[g] <= group_inner_index;
-      end
+      best_key[g] <= group_best_key;
+      best_index[g] <= group_best_index;
+      best_multiple[g] <= group_best_multiple;
+      outer_key[g] <= group_outer_key;
+      outer_index[g] <= group_outer_index;
+      inner_key[g] <= group_inner_key;
+      inner_index[g] <= group_inner_index;
     end
   end
 
@@ -183,8 +177,9 @@ module iarb_scheduler
     end
   end
 
-  // Read the enqueued channel's count
-  assign enqueue_count = count[enqueue_chan];
+  // Read the enqueued channel's flags
+  assign enqueue_eligible = eligible[enqueue_chan];
+  assign enqueue_multiple = multiple[enqueue_chan];
 
   // Decode the enqueued channel and the channel of a completed update in two halves
   for (genvar i = 0; i < 16; i++) begin : g_decode
@@ -242,8 +237,8 @@ module iarb_scheduler
     .enqueue_chan          (enqueue_chan),
     .enqueue_desc          (enqueue_desc),
     .enqueue_tail_last     (enqueue_tail_last),
-    .enqueue_was_empty     (enqueue_count == 9'd0),
-    .enqueue_was_single    (enqueue_count == 9'd1),
+    .enqueue_was_empty     (!enqueue_eligible),
+    .enqueue_was_single    (enqueue_eligible && !enqueue_multiple),
     .grant_valid           (grant_valid),
     .grant_chan            (grant_chan),
     .grant_left_one        (granted_eligible[grant_chan[3:0]]),
@@ -325,6 +320,7 @@ module iarb_scheduler
     end
   end
 
+  // Tag flops, a clock gate per channel
   for (genvar g = 0; g < 16; g++) begin : g_tags
     logic [15:0] group_mark;
 
@@ -353,7 +349,7 @@ module iarb_scheduler
       assert (!grant_fire || eligible[grant_next]);
       assert ((grant_hit & ~eligible) == '0);
       assert (grant_hit == (grant_fire ? CHANNELS'(1) << grant_next : CHANNELS'(0)));
-      assert (!(enqueue_valid && enqueue_count == 9'h1ff && !grant_hit[enqueue_chan]));
+      assert (!(enqueue_valid && count[enqueue_chan] == 9'h1ff && !grant_hit[enqueue_chan]));
       assert (!desc_pop || outstanding != 4'd0);
       assert (outstanding <= 4'(CREDITS));
     end

@@ -71,7 +71,9 @@ outer       The best channel of the other three quads
 inner       The second channel of the best channel's quad
 ==========  ===================================================================================
 
-The better of outer and inner is the group's second best channel.
+The better of outer and inner is the group's second best channel. The stage-1 registers load on
+every edge and have no reset. They settle within three edges of a reset from the reset counts and
+tags, so when a reset ends they hold ineligible candidates and grant nothing.
 
 Stage 2
 ~~~~~~~
@@ -181,8 +183,8 @@ Enqueue
 ======  ==========================================================================================
 Cycle   Work
 ======  ==========================================================================================
-e       ``enqueue_valid``. The channel's count is read. The count takes the packet at the end of
-        e, so stage 1 sees it in e+1.
+e       ``enqueue_valid``. The channel's eligible and multiple flags are read. The count takes
+        the packet at the end of e, so stage 1 sees it in e+1.
 e+1     The packet becomes the head if the channel has no ungranted packet once a grant of the
         channel on the same edge is counted. Otherwise its descriptor goes behind the channel's
         previous packet.
