@@ -189,6 +189,9 @@ Latency and throughput
 * The scheduler makes one grant per clk_core cycle while packets wait, for one channel alone too.
   It grants at most 8 packets ahead of the issue engine, so the shares follow the tag arithmetic
   while each backlogged channel keeps ungranted packets beyond those.
+* A command that reads an INV_WEIGHT takes the scheduler's weight read for one clk_core cycle.
+  It can cost one grant, and a channel granted before it may take one cycle more than the 10
+  above to compete again.
 
 Configuration
 -------------

@@ -75,6 +75,7 @@ module iarb_scheduler
   logic [CHAN_BITS-1:0]              start_chan;
   logic [LEN_BITS-1:0]               start_length;
   logic [7:0]                        start_weight;
+  logic                              weight_read;
   logic [CHAN_BITS-1:0]              read_chan;
   logic                              compute_valid;
   logic [CHAN_BITS-1:0]              compute_chan;
@@ -265,6 +266,7 @@ module iarb_scheduler
     .start_chan            (start_chan),
     .start_length          (start_length),
     .waiting_count         (waiting_count),
+    .hold                  (weight_read),
     .query_chan            (write_chan),
     .query_hit             (dequeue_hit)
   );
@@ -282,6 +284,7 @@ module iarb_scheduler
     .cfg_write      (cfg_write),
     .cfg_write_data (cfg_write_data),
     .cfg_read_data  (cfg_read_data),
+    .register_read  (weight_read),
     .read_chan      (start_chan),
     .read_weight    (start_weight)
   );

@@ -29,6 +29,7 @@ module iarb_scheduler_dequeue
   output logic [CHAN_BITS-1:0] start_chan,
   output logic [LEN_BITS-1:0]  start_length,
   output logic [2:0]           waiting_count,
+  input  logic                 hold,
   input  logic [CHAN_BITS-1:0] query_chan,
   output logic                 query_hit
 );
@@ -300,10 +301,12 @@ module iarb_scheduler_dequeue
                         | (read_half[2] & {DESC_BITS{head_select[5]}})
                         | (read_half[3] & {DESC_BITS{head_select[6]}});
 
-  // Release the head, and read the next one behind its last line while packets remain
-  assign dequeue_read_valid = candidate_ready && candidate_more;
+  // Release the head, and read the next one behind its last line while packets remain.
+  // A held cycle releases nothing, as a refused link read does, because a configuration read has
+  // the weight multiplexer that the tag update would need.
+  assign dequeue_read_valid = candidate_ready && candidate_more && !hold;
   assign dequeue_read_line = candidate_head[DESC_LAST +: LINE_BITS];
-  assign issued = candidate_ready && (!candidate_more || dequeue_read_accept);
+  assign issued = candidate_ready && !hold && (!candidate_more || dequeue_read_accept);
 
   assign start_valid = issued;
   assign start_chan = candidate_chan;

@@ -11,6 +11,7 @@ module iarb_scheduler_weights
   input  logic                 cfg_write,
   input  logic [31:0]          cfg_write_data,
   output logic [31:0]          cfg_read_data,
+  output logic                 register_read,
   input  logic [CHAN_BITS-1:0] read_chan,
   output logic [7:0]           read_weight
 );
@@ -20,10 +21,14 @@ module iarb_scheduler_weights
   logic                     write_valid;
   logic [CHAN_BITS-1:0]     write_chan;
   logic [7:0]               write_weight;
+  logic [7:0]               load_weight;
   logic [15:0]              group_enable;
+  logic [CHAN_BITS-1:0]     select_chan;
+  logic [7:0]               selected_weight;
   logic [7:0]               register_weight;
 
   assign owned = cfg_address[15:8] == REG_INV_WEIGHT[15:8];
+  assign register_read = cfg_read && owned;
 
   // Register a write, then apply it through the group's clock gate
   always_ff @(posedge clock) begin
@@ -42,6 +47,10 @@ module iarb_scheduler_weights
     end
   end
 
+  // Load the reset value through the write path, so that the weight flops need no reset gate of
+  // their own
+  assign load_weight = reset ? DEFAULT_INV_WEIGHT : write_weight;
+
   for (genvar g = 0; g < 16; g++) begin : g_group
     logic              gated_clock;
     logic [15:0][7:0]  group_weights;
@@ -55,10 +64,8 @@ module iarb_scheduler_weights
 
     always_ff @(posedge gated_clock) begin
       for (int i = 0; i < 16; i++) begin
-        if (reset) begin
-          group_weights[i] <= DEFAULT_INV_WEIGHT;
-        end else if (write_valid && write_chan == 8'(16 * g + i)) begin
-          group_weights[i] <= write_weight;
+        if (reset || (write_valid && write_chan == 8'(16 * g + i))) begin
+          group_weights[i] <= load_weight;
         end
       end
     end
@@ -66,11 +73,15 @@ module iarb_scheduler_weights
     assign weights[16*g +: 16] = group_weights;
   end
 
-  assign read_weight = weights[read_chan];
+  // Share one read multiplexer between the update and configuration reads.
+  // A configuration read takes it for its cycle, and the dequeue releases no head in that cycle.
+  assign select_chan = register_read ? cfg_address[7:0] : read_chan;
+  assign selected_weight = weights[select_chan];
+  assign read_weight = selected_weight;
 
   // Answer a read one cycle later, taking a write still on its way to the flops
   always_comb begin
-    register_weight = weights[cfg_address[7:0]];
+    register_weight = selected_weight;
     if (write_valid && write_chan == cfg_address[7:0]) begin
       register_weight = write_weight;
     end
@@ -79,7 +90,7 @@ module iarb_scheduler_weights
   always_ff @(posedge clock) begin
     if (reset) begin
       cfg_read_data <= '0;
-    end else if (cfg_read && owned) begin
+    end else if (register_read) begin
       cfg_read_data <= {24'd0, register_weight};
     end else begin
       cfg_read_data <= '0;

@@ -125,7 +125,8 @@ still in the dequeue, and while at most three grants wait for their dequeue. The
 the issue engine's queue of 8 from overflowing. The second keeps the dequeue backlog below its
 four entries. Both are registers, so the limit does not lengthen stage 2. With link reads
 accepted at once, one grant per cycle leaves two grants waiting, and the second limit does not
-bind.
+bind. Every cycle in which the dequeue is held leaves one more grant waiting, so from the second
+held cycle on the limit can cost a grant.
 
 Tag update
 ----------
@@ -135,8 +136,8 @@ The update runs in grant order, one packet per cycle, once the dequeue has the p
 ======  ==========================================================================================
 Cycle   Work
 ======  ==========================================================================================
-d       The dequeue releases the head descriptor. The weight is read from the flops and the lines
-        n = ceil(L / 64) are computed from the length.
+d       The dequeue releases the head descriptor. The weight is read from the flops through the
+        shared weight multiplexer, and the lines n = ceil(L / 64) are computed from the length.
 d+1     ``desc_valid`` reaches the issue engine. n x INV_WEIGHT is multiplied and shifted right by
         20 - TAG_BITS, and the channel's stored tag is read.
 d+2     The tag the channel had at its grant is taken from the read, or forwarded. The new tag is
@@ -146,8 +147,8 @@ d+3     The new tag is registered and written into the tag flops at the end of t
         updating flag clears with it, unless a younger grant of the channel is on its way.
 ======  ==========================================================================================
 
-Without refused link reads, d is the cycle after the grant edge, so the new tag is in the flops
-5 cycles after its grant and can win a grant 7 cycles after it.
+Without refused link reads or weight reads, d is the cycle after the grant edge, so the new tag
+is in the flops 5 cycles after its grant and can win a grant 7 cycles after it.
 
 A second grant of a channel whose update is in flight reads the flops before the first result is
 written. Two registers forward the results of the two cycles before, the newer first, so a
@@ -169,11 +170,11 @@ Packet queues
 
 The head descriptors live in two ``fakeregfile_128x64`` behind ``iarb_regfile_2c``, with both
 clocks on clk_core. Each macro has room for the heads of all 256 channels: channel c uses word
-c[7:1], in bits 31:0 when c[0] is 0 and bits 63:32 when it is 1, written under the write mask.
-New heads are written to macro 0 and returned heads to macro 1, and one flop per channel records
-the macro that holds its newest head. A channel's later packets are chained through the link
-entries of their last lines: the entry of a queued packet's last line holds the descriptor of the
-channel's next packet.
+c[7:1], in bits 31:0 when c[0] is 0 and bits 63:32 when it is 1, written under the write mask. The
+heads fill both macros, so the inverse weights are flops. New heads are written to macro 0 and
+returned heads to macro 1, and one flop per channel records the macro that holds its newest head. A
+channel's later packets are chained through the link entries of their last lines: the entry of a
+queued packet's last line holds the descriptor of the channel's next packet.
 
 Enqueue
 ~~~~~~~
@@ -209,13 +210,14 @@ g+2     The returned entry is the channel's next head. A grant of the same chann
         this cycle takes it directly, and otherwise it is written to the macro.
 ======  ==========================================================================================
 
-A refused link read is held and retried, and the grant stays until its read is accepted. Later
-grants wait in a backlog of four in grant order. A grant whose head an older grant of the same
-channel is still reading waits in the backlog until that read returns, and takes the data as it
-arrives. The head's sources are chosen by one-hot flags that come from registers, so the link
-data and the macro word each reach the next link address through a single AND-OR, because the
-link data to the next link address is the loop that sets the rate of back-to-back grants of one
-channel.
+A refused link read is held and retried, and the grant stays until its read is accepted. A
+configuration read of a weight holds the dequeue in the same way for its cycle, because it takes
+the weight multiplexer that the tag update reads at d. Later grants wait in a backlog of four in
+grant order. A grant whose head an older grant of the same channel is still reading waits in the
+backlog until that read returns, and takes the data as it arrives. The head's sources are chosen by
+one-hot flags that come from registers, so the link data and the macro word each reach the next
+link address through a single AND-OR, because the link data to the next link address is the loop
+that sets the rate of back-to-back grants of one channel.
 
 Head sources
 ~~~~~~~~~~~~
@@ -276,7 +278,9 @@ Address   Name              Access  Bits   Reset  Implementation
 ========  ================  ======  =====  =====  ===================================================
 0x0000+c  INV_WEIGHT[c]     RW      8      16     Flops. A write is registered and applied one cycle
                                                   later through the group's clock gate, and a read in
-                                                  between takes the registered value.
+                                                  between takes the registered value. A read shares
+                                                  the tag update's multiplexer and holds the dequeue
+                                                  for one cycle.
 ========  ================  ======  =====  =====  ===================================================
 
 A read is answered on ``cfg_read_data`` one cycle after ``cfg_read``. Any other address reads 0.
