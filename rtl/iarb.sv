@@ -50,7 +50,8 @@ module iarb
 
   // FIFO read side
   logic                 fifo_read_valid;
-  logic [FIFO_BITS-1:0] fifo_read_word;
+  logic [63:0]          fifo_read_sideband;
+  logic [DATA_BITS-1:0] fifo_read_data;
   logic                 fifo_empty;
   logic                 core_clean;
 
@@ -186,7 +187,8 @@ module iarb
     .core_reset       (core_reset),
     .rx_reset_in_core (rx_reset_in_core),
     .read_valid       (fifo_read_valid),
-    .read_word        (fifo_read_word),
+    .read_sideband    (fifo_read_sideband),
+    .read_data        (fifo_read_data),
     .empty            (fifo_empty),
     .core_clean       (core_clean),
     .test_enable      (scan_en)
@@ -198,7 +200,8 @@ module iarb
     .reset                (core_reset),
     .test_enable          (scan_en),
     .fifo_valid           (fifo_read_valid),
-    .fifo_word            (fifo_read_word),
+    .fifo_sideband        (fifo_read_sideband),
+    .fifo_data            (fifo_read_data),
     .rx_reset_in_core     (rx_reset_in_core),
     .fifo_empty           (fifo_empty),
     .core_clean           (core_clean),

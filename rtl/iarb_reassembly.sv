@@ -7,7 +7,8 @@ module iarb_reassembly
   input  logic                 reset,
   input  logic                 test_enable,
   input  logic                 fifo_valid,
-  input  logic [FIFO_BITS-1:0] fifo_word,
+  input  logic [63:0]          fifo_sideband,
+  input  logic [DATA_BITS-1:0] fifo_data,
   input  logic                 rx_reset_in_core,
   input  logic                 fifo_empty,
   output logic                 core_clean,
@@ -45,6 +46,13 @@ module iarb_reassembly
   localparam int CTX_TAIL = 36;
   localparam int CTX_USED = 45;
 
+  // Sideband fields
+  localparam int SIDEBAND_CHAN = SB_CHAN - DATA_BITS;
+  localparam int SIDEBAND_SOP = SB_SOP - DATA_BITS;
+  localparam int SIDEBAND_EOP = SB_EOP - DATA_BITS;
+  localparam int SIDEBAND_BYTES = SB_BYTES - DATA_BITS;
+  localparam int SIDEBAND_ERR = SB_ERR - DATA_BITS;
+
   // Enqueue entry fields
   localparam int ENTRY_BITS = 57;
 
@@ -73,10 +81,8 @@ module iarb_reassembly
   logic                 s1_eop;
   logic [5:0]           s1_bytes;
   logic                 s1_err;
-  logic [DATA_BITS-1:0] s1_data;
   logic                 s1_forward_write;
   logic                 s1_forward_written;
-  logic                 data_clock;
   logic                 write_clock;
 
   // Context write stage and the one written last cycle
@@ -176,7 +182,7 @@ module iarb_reassembly
   assign sweep_inject = (clean_state == CLEAN_SWEEP) && !fifo_valid;
   assign op_valid = fifo_valid || sweep_inject;
   assign op_sweep = !fifo_valid;
-  assign op_chan = fifo_valid ? fifo_word[SB_CHAN +: CHAN_BITS] : sweep_channel;
+  assign op_chan = fifo_valid ? fifo_sideband[SIDEBAND_CHAN +: CHAN_BITS] : sweep_channel;
 
   // Read the channel context
   for (genvar m = 0; m < 2; m++) begin : g_context
@@ -214,29 +220,14 @@ module iarb_reassembly
       s1_valid <= op_valid;
       s1_sweep <= op_sweep;
       s1_chan <= op_chan;
-      s1_sop <= fifo_word[SB_SOP];
-      s1_eop <= fifo_word[SB_EOP];
-      s1_bytes <= fifo_word[SB_BYTES +: 6];
-      s1_err <= fifo_word[SB_ERR];
+      s1_sop <= fifo_sideband[SIDEBAND_SOP];
+      s1_eop <= fifo_sideband[SIDEBAND_EOP];
+      s1_bytes <= fifo_sideband[SIDEBAND_BYTES +: 6];
+      s1_err <= fifo_sideband[SIDEBAND_ERR];
       s1_forward_write <= s1_valid && op_chan == s1_chan;
       s1_forward_written <= ctx_write_valid && op_chan == ctx_write_chan;
       is_open <= (s1_valid && op_chan == s1_chan) ? open_next : open_flags[op_chan];
       tail_ram_q <= (s1_valid && op_chan == s1_chan) ? tail_ram_next : tail_ram[op_chan];
-    end
-  end
-
-  iarb_clock_gate u_data_gate (
-    .clock       (clock),
-    .enable      (fifo_valid || reset),
-    .test_enable (test_enable),
-    .gated_clock (data_clock)
-  );
-
-  always_ff @(posedge data_clock) begin
-    if (reset) begin
-      s1_data <= '0;
-    end else begin
-      s1_data <= fifo_word[DATA_BITS-1:0];
     end
   end
 
@@ -433,7 +424,8 @@ module iarb_reassembly
     end
   end
 
-  // Write the burst into the line buffer
+  // Write the burst into the line buffer. The data comes straight from the FIFO macros, which
+  // are read in stage 0 and hold the word for stage 1 only.
   iarb_clock_gate u_write_gate (
     .clock       (clock),
     .enable      (s1_valid || reset),
@@ -445,7 +437,7 @@ module iarb_reassembly
     if (reset) begin
       write_data <= '0;
     end else begin
-      write_data <= s1_data;
+      write_data <= fifo_data;
     end
   end
 

@@ -16,7 +16,8 @@ module iarb_rx_fifo
   input  logic                 core_reset,
   input  logic                 rx_reset_in_core,
   output logic                 read_valid,
-  output logic [FIFO_BITS-1:0] read_word,
+  output logic [63:0]          read_sideband,
+  output logic [DATA_BITS-1:0] read_data,
   output logic                 empty,
   input  logic                 core_clean,
 
@@ -26,7 +27,7 @@ module iarb_rx_fifo
   localparam int DEPTH = 64;
   localparam int ADDRESS_BITS = 6;
   localparam int POINTER_BITS = 7;
-  localparam int MACROS = FIFO_BITS / 64;
+  localparam int DATA_MACROS = DATA_BITS / 64;
 
   // rx side state
   logic [POINTER_BITS-1:0] write_pointer;
@@ -48,10 +49,13 @@ module iarb_rx_fifo
   logic                    cleared_in_core;
   logic                    read_enable;
   logic                    read_pending;
+  logic [POINTER_BITS-1:0] data_pointer;
+  logic [POINTER_BITS-1:0] data_pointer_next;
+  logic [POINTER_BITS-1:0] data_gray;
   logic [2:0]              rx_reset_age;
   logic                    word_stored;
-  logic [FIFO_BITS-1:0]    macro_data;
-  logic                    word_clock;
+  logic [63:0]             sideband_data;
+  logic                    sideband_clock;
 
   // advance the write pointer
   assign write_pointer_next = write_pointer + 1'b1;
@@ -119,7 +123,7 @@ module iarb_rx_fifo
     .WIDTH (POINTER_BITS)
   ) u_read_gray_to_rx (
     .clock    (write_clock),
-    .data_in  (read_gray),
+    .data_in  (data_gray),
     .data_out (read_gray_in_rx)
   );
 
@@ -168,8 +172,23 @@ module iarb_rx_fifo
     end
   end
 
-  // FIFO storage
-  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+  // Read the data macros two cycles after the sideband, in the cycle of read_valid, so that their
+  // output goes straight to the reassembly's line-buffer write register. The rx side sees this
+  // later pointer, because a slot is free only once its data is read.
+  assign data_pointer_next = data_pointer + 1'b1;
+
+  always_ff @(posedge read_clock) begin
+    if (core_reset) begin
+      data_pointer <= '0;
+      data_gray <= '0;
+    end else if (read_valid) begin
+      data_pointer <= data_pointer_next;
+      data_gray <= data_pointer_next ^ (data_pointer_next >> 1);
+    end
+  end
+
+  // data storage
+  for (genvar m = 0; m < DATA_MACROS; m++) begin : g_macro
     iarb_regfile_2c #(
       .WORDS (DEPTH),
       .BITS  (64)
@@ -180,25 +199,41 @@ module iarb_rx_fifo
       .write_data    (write_word[64*m +: 64]),
       .write_mask    ('1),
       .read_clock    (read_clock),
-      .read_enable   (read_enable),
-      .read_address  (read_pointer[ADDRESS_BITS-1:0]),
-      .read_data     (macro_data[64*m +: 64])
+      .read_enable   (read_valid),
+      .read_address  (data_pointer[ADDRESS_BITS-1:0]),
+      .read_data     (read_data[64*m +: 64])
     );
   end
 
-  // Register the word in the cycle after the read, because the macro output is not held.
+  // sideband storage
+  iarb_regfile_2c #(
+    .WORDS (DEPTH),
+    .BITS  (64)
+  ) u_sideband (
+    .write_clock   (write_clock),
+    .write_enable  (write_valid),
+    .write_address (write_pointer[ADDRESS_BITS-1:0]),
+    .write_data    (write_word[FIFO_BITS-1:DATA_BITS]),
+    .write_mask    ('1),
+    .read_clock    (read_clock),
+    .read_enable   (read_enable),
+    .read_address  (read_pointer[ADDRESS_BITS-1:0]),
+    .read_data     (sideband_data)
+  );
+
+  // Register the sideband in the cycle after the read, because the macro output is not held.
   iarb_clock_gate u_word_gate (
     .clock       (read_clock),
     .enable      (read_pending | core_reset),
     .test_enable (test_enable),
-    .gated_clock (word_clock)
+    .gated_clock (sideband_clock)
   );
 
-  always_ff @(posedge word_clock) begin
+  always_ff @(posedge sideband_clock) begin
     if (core_reset) begin
-      read_word <= '0;
+      read_sideband <= '0;
     end else begin
-      read_word <= macro_data;
+      read_sideband <= sideband_data;
     end
   end
 

@@ -48,15 +48,16 @@ Pipeline
 ~~~~~~~~
 
 The reassembly takes a FIFO word on every cycle that ``fifo_valid`` is 1 and never stalls. A word
-that the FIFO presents in cycle t moves through three stages, so you see its line written and its
-packet enqueued in cycle t+2.
+whose sideband the FIFO presents in cycle t moves through three stages, so you see its line
+written and its packet enqueued in cycle t+2. Its data comes from the FIFO's data macros in cycle
+t+1 and is loaded straight into ``write_data``.
 
 ======  ======================================================================================
 Cycle   Work
 ======  ======================================================================================
 t       Read the channel's context word. Look up the channel's open flag and tail RAM flag and
         register them, taking the values from stage 1 when that stage holds the same channel.
-        Register the burst and its data.
+        Register the sideband fields.
 t+1     Take the context from the macro or from a forwarding register. Classify the burst,
         choose the bank and link RAM, take the line from that free list's next-free register,
         decide the link post and any closing, push closed packets into the enqueue queue, set
@@ -435,7 +436,6 @@ register as enable, decided in the cycle before.
 ==============================  =========================================================
 Registers                       Gate enable
 ==============================  =========================================================
-reassembly burst data           ``fifo_valid``
 ``write_data``                  stage 1 valid
 output register, skid entries   one register each, set from the words held, the word
                                 arriving and the read being made
@@ -448,12 +448,12 @@ In reset every gate is enabled, so that the synchronous reset reaches the gated 
 Latency and rate
 ----------------
 
-=======================================================  ======
-Path, without contention                                 Cycles
-=======================================================  ======
-FIFO word in its output register to ``enqueue_valid``    2
-``desc_valid`` to ``npu_valid`` of the first word        5
-=======================================================  ======
+=========================================================  ======
+Path, without contention                                   Cycles
+=========================================================  ======
+FIFO sideband in its output register to ``enqueue_valid``  2
+``desc_valid`` to ``npu_valid`` of the first word          5
+=========================================================  ======
 
 With about 8 cycles before the reassembly and about 5 in the scheduler, an EOP burst reaches the
 NPU bus in about 20 cycles, within the 24 of the specification. While packets wait and

@@ -42,8 +42,13 @@ bit change per edge of the pointer's own clock.
 
 The core side reads a word on every cycle in which its read pointer differs from the
 synchronized write pointer. There is no back-pressure, because clk_core is faster than rx_clk and
-the reassembly takes one word per cycle. The macro output is registered in the cycle after the
-read, because the macro does not hold it any longer.
+the reassembly takes one word per cycle. Macro 8 holds the sideband (bits 575:512) and is read
+first. Its output is registered in ``read_sideband`` in the cycle after the read, because the
+macro does not hold it any longer. The eight data macros are read two cycles after it, at the
+edge that ends the cycle of ``read_valid``, from a data pointer of their own. Their output is
+not registered here. It goes straight to the reassembly's line-buffer write register
+(``write_data``), which loads it at the next edge, so ``read_data`` is valid in the cycle after
+``read_valid`` only.
 
 ===========================  ==================================================================
 Edge                         Event
@@ -51,13 +56,21 @@ Edge                         Event
 rx edge 0                    The burst is taken into the port registers.
 rx edge 1                    The word is written, and the write pointer and its Gray copy advance.
 core edges 1 and 2           The Gray write pointer passes the synchronizer.
-core edge 3                  The macros are read, the read pointer advances, read_pending is set.
-core edge 4                  read_word and read_valid are loaded. The reassembly takes the word.
+core edge 3                  The sideband macro is read, the read pointer advances, read_pending
+                             is set.
+core edge 4                  read_sideband and read_valid are loaded. The reassembly takes the
+                             sideband.
+core edge 5                  The data macros are read and the data pointer advances.
+core edge 6                  The reassembly loads ``write_data`` from the data macros.
 ===========================  ==================================================================
 
-The read_word register sits behind a clock gate enabled by read_pending, which is decided a
+The read_sideband register sits behind a clock gate enabled by read_pending, which is decided a
 cycle earlier. The FIFO never fills in operation, because the core drains it faster than the RX
 bus fills it.
+
+The path from a data macro to ``write_data`` is therefore a macro read to the next flop in the
+budgets of the plan, and the wire from the FIFO columns at the west edge to the register must fit
+in what the macro access leaves of the cycle.
 
 ``empty`` is 1 when no word is stored as seen by the core, none is being read and read_valid is
 0. After an rx reset it also waits until rx_reset_in_core has been 1 for 7 core edges. A write
@@ -318,8 +331,8 @@ no_count_above_buffer  iarb_xoff        No count above 512 lines
 one_answer             iarb_config      At most one unit answers a configuration read
 =====================  ===============  ==================================================
 
-The full check reads a synchronized copy of the read pointer in rx_clk. Nothing else uses that
-copy, so synthesis removes it.
+The full check reads a synchronized Gray copy of the data pointer in rx_clk, because a slot is
+free only once its data macros are read. Nothing else uses that copy, so synthesis removes it.
 
 Wrappers
 --------
@@ -347,7 +360,7 @@ The ASAP7 count maps each unit alone to the RVT cells at SS and is an estimate.
 Unit           Generic cells  ASAP7 cells  Largest part
 =============  =============  ===========  ==========================================
 iarb_rx_input  540            1,597        512-bit port data register
-iarb_rx_fifo   813            1,405        576-bit read register
+iarb_rx_fifo   221            335          64-bit sideband read register, pointers
 iarb_xoff      43,144         19,514       three update ports, thresholds and excess
 iarb_config    2,713          2,259        512-bit line register
 =============  =============  ===========  ==========================================
