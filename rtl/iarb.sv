@@ -110,7 +110,9 @@ module iarb
   logic [6:0]           cfg_line_bytes;
   logic                 cfg_line_bad;
   logic                 cfg_reply_valid;
-  logic [DATA_BITS-1:0] cfg_reply_data;
+  logic                 cfg_result_valid;
+  logic [2:0]           cfg_result_index;
+  logic [31:0]          cfg_result_data;
   logic [15:0]          cfg_address;
   logic                 cfg_read;
   logic                 cfg_write;
@@ -311,7 +313,9 @@ module iarb
     .cfg_line_bytes   (cfg_line_bytes),
     .cfg_line_bad     (cfg_line_bad),
     .cfg_reply_valid  (cfg_reply_valid),
-    .cfg_reply_data   (cfg_reply_data),
+    .cfg_result_valid (cfg_result_valid),
+    .cfg_result_index (cfg_result_index),
+    .cfg_result_data  (cfg_result_data),
     .npu_valid        (npu_valid),
     .npu_ready        (npu_ready),
     .npu_data         (npu_data),
@@ -326,14 +330,15 @@ module iarb
   iarb_config u_config (
     .clock                (core_clock),
     .reset                (core_reset),
-    .test_enable          (scan_en),
     .line_valid           (cfg_line_valid),
     .line_ready           (cfg_line_ready),
     .line_data            (cfg_line_data),
     .line_bytes           (cfg_line_bytes),
     .line_bad             (cfg_line_bad),
     .reply_valid          (cfg_reply_valid),
-    .reply_data           (cfg_reply_data),
+    .result_valid         (cfg_result_valid),
+    .result_index         (cfg_result_index),
+    .result_data          (cfg_result_data),
     .cfg_address          (cfg_address),
     .cfg_read             (cfg_read),
     .cfg_write            (cfg_write),

@@ -5,7 +5,6 @@ module iarb_config
 (
   input  logic                 clock,
   input  logic                 reset,
-  input  logic                 test_enable,
 
   input  logic                 line_valid,
   output logic                 line_ready,
@@ -13,7 +12,9 @@ module iarb_config
   input  logic [6:0]           line_bytes,
   input  logic                 line_bad,
   output logic                 reply_valid,
-  output logic [DATA_BITS-1:0] reply_data,
+  output logic                 result_valid,
+  output logic [2:0]           result_index,
+  output logic [31:0]          result_data,
 
   output logic [15:0]          cfg_address,
   output logic                 cfg_read,
@@ -31,8 +32,6 @@ module iarb_config
   logic                 issuing;
   logic [2:0]           command_index;
   logic [3:0]           command_count;
-  logic [DATA_BITS-1:0] line;
-  logic                 line_clock;
   logic                 accept;
   logic [3:0]           command_op;
   logic [15:0]          command_address;
@@ -47,16 +46,16 @@ module iarb_config
   logic                 capture_read;
   logic [2:0]           capture_index;
   logic                 capture_last;
-  logic [31:0]          read_result;
 
   // take a line when idle
   assign line_ready = !busy;
   assign accept = line_valid && !busy;
 
-  // select the next command
-  assign command_op = line[64*command_index + 60 +: 4];
-  assign command_address = line[64*command_index + 32 +: 16];
-  assign command_data = line[64*command_index +: 32];
+  // Select the next command from the line where it waits in the skid ring. The entry holds
+  // still while the unit is busy, apart from the read results written into it.
+  assign command_op = line_data[64*command_index + 60 +: 4];
+  assign command_address = line_data[64*command_index + 32 +: 16];
+  assign command_data = line_data[64*command_index +: 32];
   assign command_last = {1'b0, command_index} + 4'd1 >= command_count;
 
   // sequence the commands of a line
@@ -117,34 +116,10 @@ module iarb_config
     end
   end
 
-  // merge the answers
-  assign read_result = scheduler_read_data | xoff_read_data | reassembly_read_data;
-
-  // hold the line and fill in read results
-  iarb_clock_gate u_line_gate (
-    .clock       (clock),
-    .enable      (accept | capture_read | reset),
-    .test_enable (test_enable),
-    .gated_clock (line_clock)
-  );
-
-  always_ff @(posedge line_clock) begin
-    if (reset) begin
-      line <= '0;
-    end else if (accept) begin
-      line <= line_data;
-    end else if (capture_read) begin
-      // Write each slot at a constant offset. Yosys turns a variable offset into a part-select
-      // that starts below bit 0, and Verilator reads that as zero.
-      for (int i = 0; i < DATA_BITS / 64; i++) begin
-        if (capture_index == 3'(i)) begin
-          line[64*i +: 32] <= read_result;
-        end
-      end
-    end
-  end
-
-  assign reply_data = line;
+  // Merge the answers into the data field of their command in the waiting line
+  assign result_valid = capture_read;
+  assign result_index = capture_index;
+  assign result_data = scheduler_read_data | xoff_read_data | reassembly_read_data;
 
   // check that one unit answers each read
   always @(posedge clock) begin

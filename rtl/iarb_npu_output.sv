@@ -26,7 +26,9 @@ module iarb_npu_output
   output logic [6:0]           cfg_line_bytes,
   output logic                 cfg_line_bad,
   input  logic                 cfg_reply_valid,
-  input  logic [DATA_BITS-1:0] cfg_reply_data,
+  input  logic                 cfg_result_valid,
+  input  logic [2:0]           cfg_result_index,
+  input  logic [31:0]          cfg_result_data,
   output logic                 npu_valid,
   input  logic                 npu_ready,
   output logic [DATA_BITS-1:0] npu_data,
@@ -212,8 +214,14 @@ module iarb_npu_output
         entry_data <= '0;
       end else if (arrive_valid && skid_tail == 2'(i)) begin
         entry_data <= arrive_data;
-      end else if (i == 0 && reply_taken) begin
-        entry_data <= cfg_reply_data;
+      end else if (i == 0 && cfg_result_valid) begin
+        // Write each slot at a constant offset. Yosys turns a variable offset into a part-select
+        // that starts below bit 0, and Verilator reads that as zero.
+        for (int k = 0; k < DATA_BITS / 64; k++) begin
+          if (cfg_result_index == 3'(k)) begin
+            entry_data[64*k +: 32] <= cfg_result_data;
+          end
+        end
       end
     end
 

@@ -424,8 +424,10 @@ Configuration packets
 A line of a channel 255 packet is read only when the ring is empty and no read is in flight. The
 ring's pointers return to entry 0 whenever it empties, so the line always lands in entry 0, which
 offers it on ``cfg_line_*`` (``cfg_line_bytes`` is 64 except on the last line, ``cfg_line_bad`` is
-the packet's bad flag). The reply from ``cfg_reply_valid`` replaces the data in that entry, and
-the word then moves to the output register. No other line is read while a reply is awaited.
+the packet's bad flag). The configuration unit reads its commands from that entry and writes each
+read result into its command's data field there (``cfg_result_valid``, ``cfg_result_index``,
+``cfg_result_data``). After ``cfg_reply_valid`` the word moves to the output register. No other
+line is read while a reply is awaited.
 
 Clock gating
 ------------

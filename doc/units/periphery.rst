@@ -290,22 +290,25 @@ follow from these figures:
 Configuration
 -------------
 
-iarb_config takes one line of a channel-255 packet at a time. line_ready is 1 while the unit is
-idle. The commands of the line are the whole 8-byte groups inside line_bytes, at most 8, and
-none when line_bad is 1. They run in order, one per cycle, and each becomes a one-cycle strobe
+iarb_config takes one line of a channel-255 packet at a time. The line waits in skid entry 0 of
+the NPU output, and the unit reads its commands from there and writes each read result into
+that entry, so it keeps no copy of the line. line_ready is 1 while the unit is idle. The
+commands of the line are the whole 8-byte groups inside line_bytes, at most 8, and none when
+line_bad is 1. They run in order, one per cycle, and each becomes a one-cycle strobe
 on the configuration bus. Operations other than write (1) and read (2) send no strobe but still
 take their cycle.
 
 ======  ======================================================================
 Edge    Event
 ======  ======================================================================
-0       The line, its command count and index 0 are loaded.
+0       The command count and index 0 are loaded.
 k+1     The strobe of command k is loaded onto the bus.
 k+2     The owning unit samples the strobe, applies a write or registers its
         answer to a read.
-k+3     The OR of the three answers is written into the data field of
-        command k.
-n+3     After the last command n, reply_valid rises for one cycle with the line.
+k+3     The OR of the three answers (``result_data``, with ``result_valid``
+        and ``result_index``) is written into the data field of command k in
+        skid entry 0.
+n+3     After the last command n, reply_valid rises for one cycle.
 ======  ======================================================================
 
 A line without a whole command passes one empty slot, so its reply comes three edges after it is
@@ -313,9 +316,9 @@ taken. A line of eight commands is answered ten edges after it is taken.
 
 A write strobe in cycle k is applied by its unit at the end of cycle k. A read strobe of the same
 register in cycle k+1 therefore sees the new value, so commands of one packet act in order. A
-read followed by a write of the same register returns the old value. The line register is
-written only at load and at a capture, never both in one cycle, and reply_data is the line
-register itself, which holds until the next line is taken.
+read followed by a write of the same register returns the old value. While a reply is awaited
+the issue engine reads no other line, so skid entry 0 takes no arriving word, and every bit of
+the line other than the read results stays as it came.
 
 Assertions
 ----------
@@ -362,7 +365,7 @@ Unit           Generic cells  ASAP7 cells  Largest part
 iarb_rx_input  540            1,597        512-bit port data register
 iarb_rx_fifo   221            335          64-bit sideband read register, pointers
 iarb_xoff      43,144         19,514       three update ports, thresholds and excess
-iarb_config    2,713          2,259        512-bit line register
+iarb_config    925            585          command select from skid entry 0
 =============  =============  ===========  ==========================================
 
 iarb_xoff holds 4,608 flops of excess and thresholds, 256 flags and 512 synchronizer flops. Its
