@@ -42,8 +42,13 @@ bit change per edge of the pointer's own clock.
 
 The core side reads a word on every cycle in which its read pointer differs from the
 synchronized write pointer. There is no back-pressure, because clk_core is faster than rx_clk and
-the reassembly takes one word per cycle. The macro output is registered in the cycle after the
-read, because the macro does not hold it any longer.
+the reassembly takes one word per cycle. Macro 8 holds the sideband (bits 575:512) and is read
+first. Its output is registered in ``read_sideband`` in the cycle after the read, because the
+macro does not hold it any longer. The eight data macros are read two cycles after it, at the
+edge that ends the cycle of ``read_valid``, from a data pointer of their own. Their output is
+not registered here. It goes straight to the reassembly's line-buffer write register
+(``write_data``), which loads it at the next edge, so ``read_data`` is valid in the cycle after
+``read_valid`` only.
 
 ===========================  ==================================================================
 Edge                         Event
@@ -51,13 +56,21 @@ Edge                         Event
 rx edge 0                    The burst is taken into the port registers.
 rx edge 1                    The word is written, and the write pointer and its Gray copy advance.
 core edges 1 and 2           The Gray write pointer passes the synchronizer.
-core edge 3                  The macros are read, the read pointer advances, read_pending is set.
-core edge 4                  read_word and read_valid are loaded. The reassembly takes the word.
+core edge 3                  The sideband macro is read, the read pointer advances, read_pending
+                             is set.
+core edge 4                  read_sideband and read_valid are loaded. The reassembly takes the
+                             sideband.
+core edge 5                  The data macros are read and the data pointer advances.
+core edge 6                  The reassembly loads ``write_data`` from the data macros.
 ===========================  ==================================================================
 
-The read_word register sits behind a clock gate enabled by read_pending, which is decided a
+The read_sideband register sits behind a clock gate enabled by read_pending, which is decided a
 cycle earlier. The FIFO never fills in operation, because the core drains it faster than the RX
 bus fills it.
+
+The path from a data macro to ``write_data`` is therefore a macro read to the next flop in the
+budgets of the plan, and the wire from the FIFO columns at the west edge to the register must fit
+in what the macro access leaves of the cycle.
 
 ``empty`` is 1 when no word is stored as seen by the core, none is being read and read_valid is
 0. After an rx reset it also waits until rx_reset_in_core has been 1 for 7 core edges. A write
@@ -277,22 +290,25 @@ follow from these figures:
 Configuration
 -------------
 
-iarb_config takes one line of a channel-255 packet at a time. line_ready is 1 while the unit is
-idle. The commands of the line are the whole 8-byte groups inside line_bytes, at most 8, and
-none when line_bad is 1. They run in order, one per cycle, and each becomes a one-cycle strobe
+iarb_config takes one line of a channel-255 packet at a time. The line waits in skid entry 0 of
+the NPU output, and the unit reads its commands from there and writes each read result into
+that entry, so it keeps no copy of the line. line_ready is 1 while the unit is idle. The
+commands of the line are the whole 8-byte groups inside line_bytes, at most 8, and none when
+line_bad is 1. They run in order, one per cycle, and each becomes a one-cycle strobe
 on the configuration bus. Operations other than write (1) and read (2) send no strobe but still
 take their cycle.
 
 ======  ======================================================================
 Edge    Event
 ======  ======================================================================
-0       The line, its command count and index 0 are loaded.
+0       The command count and index 0 are loaded.
 k+1     The strobe of command k is loaded onto the bus.
 k+2     The owning unit samples the strobe, applies a write or registers its
         answer to a read.
-k+3     The OR of the three answers is written into the data field of
-        command k.
-n+3     After the last command n, reply_valid rises for one cycle with the line.
+k+3     The OR of the three answers (``result_data``, with ``result_valid``
+        and ``result_index``) is written into the data field of command k in
+        skid entry 0.
+n+3     After the last command n, reply_valid rises for one cycle.
 ======  ======================================================================
 
 A line without a whole command passes one empty slot, so its reply comes three edges after it is
@@ -300,9 +316,9 @@ taken. A line of eight commands is answered ten edges after it is taken.
 
 A write strobe in cycle k is applied by its unit at the end of cycle k. A read strobe of the same
 register in cycle k+1 therefore sees the new value, so commands of one packet act in order. A
-read followed by a write of the same register returns the old value. The line register is
-written only at load and at a capture, never both in one cycle, and reply_data is the line
-register itself, which holds until the next line is taken.
+read followed by a write of the same register returns the old value. While a reply is awaited
+the issue engine reads no other line, so skid entry 0 takes no arriving word, and every bit of
+the line other than the read results stays as it came.
 
 Assertions
 ----------
@@ -318,8 +334,8 @@ no_count_above_buffer  iarb_xoff        No count above 512 lines
 one_answer             iarb_config      At most one unit answers a configuration read
 =====================  ===============  ==================================================
 
-The full check reads a synchronized copy of the read pointer in rx_clk. Nothing else uses that
-copy, so synthesis removes it.
+The full check reads a synchronized Gray copy of the data pointer in rx_clk, because a slot is
+free only once its data macros are read. Nothing else uses that copy, so synthesis removes it.
 
 Wrappers
 --------
@@ -347,9 +363,9 @@ The ASAP7 count maps each unit alone to the RVT cells at SS and is an estimate.
 Unit           Generic cells  ASAP7 cells  Largest part
 =============  =============  ===========  ==========================================
 iarb_rx_input  540            1,597        512-bit port data register
-iarb_rx_fifo   813            1,405        576-bit read register
+iarb_rx_fifo   221            335          64-bit sideband read register, pointers
 iarb_xoff      43,144         19,514       three update ports, thresholds and excess
-iarb_config    2,713          2,259        512-bit line register
+iarb_config    925            585          command select from skid entry 0
 =============  =============  ===========  ==========================================
 
 iarb_xoff holds 4,608 flops of excess and thresholds, 256 flags and 512 synchronizer flops. Its
