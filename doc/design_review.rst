@@ -7,7 +7,8 @@ took, and the bench run, assertion or flow run that covers it. Rows S1 to S6 com
 reading of the plan against the requirements. Rows P1 to P4 were found while the design was
 built, and got the same treatment because each changed the architecture or one of its rules.
 Rows P5 and P6 came from the bench and the first routed flow run, row P7 from the grant
-rate of the workload run, and row P8 from the first full sign-off run.
+rate of the workload run, and row P8 from the first full sign-off run. Rows P9 to P11 came with
+the size cuts of run size-03, after the RTL freeze, because each changes a rule of a unit.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +229,31 @@ rate of the workload run, and row P8 from the first full sign-off run.
        since commit 056d6d0 (run hold-01). Sign-off's own figures for both are pending.
      - sign-off electrical (slew) and slack (hold/shift), runs signoff-01, route-06, route-07
        and hold-01
+   * - P9
+     - The size check failed at 1.6327e5 cells (run signoff-03). A tag block gated 256 tag bits
+       with one clock gate, so every tag bit carried a hold path, and the cut that moves the
+       weights into the scheduler-state words finds no free bits there since row P7.
+     - moderate
+     - Each channel's tags have a clock gate of their own, enabled from a flop set one cycle
+       ahead, and the weights stay in flops behind one shared 256-to-1 select. The clock tree
+       gets 256 more gated branches in the north half, and the Verilator bench runs take 58 s
+       against 42 s.
+     - bench runs weights, latency and single_channel; sign-off size (1.4314e5, run size-03)
+   * - P10
+     - With one weight select for the tag update and configuration reads, a configuration read
+       of INV_WEIGHT and a head release want the select in the same cycle.
+     - minor
+     - The dequeue releases no head in a cycle in which a configuration command reads a weight,
+       as for a refused link read, so such a read can cost one grant. The interface states it.
+     - bench run config (two cycles reach the hold-back); no run checks the tag loop bound
+       while a weight is read
+   * - P11
+     - Reading the rx FIFO's data macros in the same cycle as the sideband, through the FIFO
+       read register and the reassembly's stage-1 copy, held 1,024 flops of the 512-bit path.
+     - minor
+     - The data macros are read two cycles after the sideband from a pointer of their own, and
+       their output goes straight to the line-buffer write register. The rx side frees a slot
+       only after its data is read. The macro's output and the wire from the west columns must
+       meet that register in one cycle.
+     - bench runs latency (eop_latency_cycles 18), resets and workload; timing of the path in
+       run place-10
