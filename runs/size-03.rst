@@ -33,6 +33,14 @@ in use. Size-02 had taken the weight from a stand-in pin and missed this. The we
 and the shared select and the reset through the write path take 5,205 cells of the 14,008 that C1
 promised.
 
+Cut C4, which carries the granted channel's tag with the grant instead of reading it through a
+256-to-1 select, was made on a branch and passed the bench and the four-state run with an assertion
+that the carried tag equals the tag at the update's read. It saved 3,001 cells (159,907 to 156,906
+on top of the weights change), against the 5,207 of run size-02, because the carried tag needs
+registers and forwarding from the last two update writes and from the sweep. It was left out, since
+the size check passes without it and its forwarding is new logic in the tag loop that only that
+assertion and a harness outside the repository have exercised.
+
 Cut C10 (no reset on the NPU output and skid data) saved 577 cells on the frozen RTL, but after C9 it
 added 740, so it was left out.
 
