@@ -2050,10 +2050,13 @@ module iarb_tb;
   task automatic tag_order_checks();
     localparam int BLOCKER = 253;
     localparam int MOVER = 254;
+    localparam int LADDER_FIRST = 16;
     logic [63:0] commands[$];
     int offset[CHANNELS];
+    int ladder[4] = '{'h20, 'h38, 'h30, 'h3c};
     int channels[$];
     int base;
+    int aligned;
     int start;
 
     note("tag order: offsets written as inverse weights, channel 254 at 255");
@@ -2114,10 +2117,58 @@ module iarb_tb;
       check_order(start, BLOCKER, channels, $sformatf("tags %0d plus 0 to 127", base));
 
       // Move last_tag past every tag, so that the sweep makes all idle tags equal again. Channel 254
-      // is granted at its tag after the last round plus one increment of 144 lines.
+      // is granted at its tag after the last round plus one increment of 144 lines. Its second packet
+      // is a full one too, so that it stays one increment ahead of base and no sweep moves it.
       note("tag order: tags made equal");
       queue_packet(MOVER, MAX_PACKET_BYTES);
-      queue_packet(MOVER, 1);
+      queue_packet(MOVER, MAX_PACKET_BYTES - 1);
+      wait_drained();
+      base += 2 * tag_increment(MAX_PACKET_LINES, 255);
+    end
+
+    // Offsets 0x20, 0x38, 0x30 and 0x3c above a multiple of 64 share bit 5 at 1 and every bit above, and
+    // part at bit 4, 3 or 2. They are rotated over the quads of group 1, and the second round mirrors
+    // them to 0x5c minus the offset, so that every pair of a quad meets in both orders with bit 5 set in
+    // both tags. The list is not sorted, so that channels two apart in a quad hold neighbouring tags.
+    for (int round = 0; round < 2; round++) begin
+      aligned = (base + 63) / 64 * 64;
+      note($sformatf("tag order: ladder round %0d on channels 16 to 31 at tags %0d plus 0x20 to 0x3c", round,
+                     aligned % (1 << TAG_BITS)));
+      commands.delete();
+      channels.delete();
+      for (int chan = LADDER_FIRST; chan < LADDER_FIRST + 16; chan++) begin
+        offset[chan] = ladder[(chan % 4 + (chan - LADDER_FIRST) / 4) % 4];
+        if (round == 1) begin
+          offset[chan] = 'h5c - offset[chan];
+        end
+        commands.push_back(command(OP_WRITE, INV_WEIGHT_BASE + chan, 2 * (aligned - base + offset[chan])));
+        channels.push_back(chan);
+      end
+      config_access(commands);
+
+      // Set each tag with one 8-line packet, which adds half the inverse weight
+      foreach (channels[index]) begin
+        queue_packet(channels[index], 8 * LINE_BYTES - index);
+      end
+      wait_drained();
+
+      // Check the order of one packet per channel
+      fill_grant_window(BLOCKER, 60);
+      channels.shuffle();
+      foreach (channels[index]) begin
+        queue_packet(channels[index], 1 + (channels[index] * 5 + round) % LINE_BYTES);
+      end
+      wait_sent();
+      core_cycles(200);
+      start = delivered_order.size();
+      ready_mode = READY_HIGH;
+      wait_drained();
+      channels.sort() with (offset[item] * CHANNELS + item);
+      check_order(start, BLOCKER, channels, $sformatf("ladder round %0d", round));
+
+      // Make the tags equal again
+      queue_packet(MOVER, MAX_PACKET_BYTES);
+      queue_packet(MOVER, MAX_PACKET_BYTES - 1);
       wait_drained();
       base += 2 * tag_increment(MAX_PACKET_LINES, 255);
     end
