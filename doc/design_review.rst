@@ -256,4 +256,4 @@ the size cuts of run size-03, after the RTL freeze, because each changes a rule 
        only after its data is read. The macro's output and the wire from the west columns must
        meet that register in one cycle.
      - bench runs latency (eop_latency_cycles 18), resets and workload; timing of the path in
-       run place-10
+       run route-10

@@ -105,4 +105,4 @@ Not run here
 ------------
 
 Timing, equivalence, the gate-level bench and the mutants were not run on the cuts one at a time.
-The combined RTL goes on into run place-10.
+The combined RTL goes on into run route-10.

@@ -15,10 +15,12 @@ count, three times the plan's, is the cause that the size, timing and routing mi
 gives the cuts for the next RTL change.
 
 Since route-09, the scan chains are balanced (run scan-02, 1,614 to 1,615 flops on the placed netlist, chain 0
-across both domains behind a lockup latch) and the bench's links run catches the last three mutants (run
-mutants-03, 30 of 30). The link RAM change of run links-01 followed, after which mutant 1 survived until the
-links run's first phase was rebuilt on the new placement (30 of 30 again). None of them has been through a
-routed run yet.
+across both domains behind a lockup latch), the link RAM change of run links-01 has landed, and the size cuts of
+run size-03 take synthesis from 165,112 to 143,155 cells, so the size check passes at 1.4314e5 cells. The bench
+catches every mutant again (run mutants-04, 30 of 30 and 20 of 20). Run route-10 took the cut RTL (commit
+4063711) through placement, clock trees and global routing with 0 overflow, but clk_core misses setup by
+1,333.9 ps and hold by 173.0 ps on global-route parasitics at SS, against 785.1 ps of setup after placement.
+By the flow's own rule no detailed routing followed, so the routed figures below are still those of route-09.
 
 ![Routed layout of iarb](doc/layout.png)
 
@@ -35,7 +37,7 @@ layout in the kit, in grey outline.
 | Grants, one channel alone | 1000 per 1000 clk_core cycles | 1000 | sign-off bench, run route-05 |
 | EOP to first word | at most 24 clk_core cycles | 18 | sign-off bench, run route-05 |
 | Tag loop | at most 10 clk_core cycles | 7 | sign-off bench, run route-05 |
-| Setup, clk_core | slack 0 at SS, TT and FF | -736.6 ps at SS (10,253 endpoints), -243.3 ps at TT, met at FF (open) | sign-off slack, run signoff-03 on the GDS of run route-09 (commit d0e7a59) |
+| Setup, clk_core | slack 0 at SS, TT and FF | -736.6 ps at SS (10,253 endpoints), -243.3 ps at TT, met at FF (open); run route-10 (commit 4063711): -785.1 ps after placement with ideal clocks, -1,333.9 ps at global route | sign-off slack, run signoff-03 on the GDS of run route-09 (commit d0e7a59) |
 | Setup, rx_clk | slack 0 | +156.8 ps at SS | flow final report, run route-09 (commit d0e7a59) |
 | Setup, scan_clk | slack 0 | +5,299.2 ps at SS | flow final report, run route-09 |
 | Hold, func | slack 0 | -19.1 ps at SS and -12.9 ps at TT on scan_in[0], -13.4 ps at FF (80 endpoints, the context register file's write data); no ECO ran (open) | sign-off slack, run signoff-03 |
@@ -43,15 +45,15 @@ layout in the kit, in grey outline.
 | Recovery | slack 0 | core_rst_n into its synchronizer 55.8 ps late at SS, met at TT and FF (open); -302 ps on the GDS of run route-07 | sign-off slack, run signoff-03; timer reports, run signoff-02 |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07 |
 | Slew and capacitance | within the library limits | 418 pins over the slew limit at SS (worst 0.406 ns against 0.32 at FF), one pin over its capacitance limit (open) | sign-off electrical, run signoff-03 |
-| Insertion delay at SS | 350 ps | clk_core 589 ps, rx_clk 435 ps at the latest sink (open); 850 and 1,082 ps in run route-05 | clock report, run route-09 (commit d0e7a59) |
+| Insertion delay at SS | 350 ps | clk_core 589 ps, rx_clk 435 ps at the latest sink (open); 575 and 493 ps after the clock stage of run route-10 (commit 4063711), placement parasitics; 850 and 1,082 ps in run route-05 | clock report, run route-09 (commit d0e7a59) |
 | Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew clk_core 167 ps, rx_clk 198 ps at SS (103 and 101 ps at FF); offsets missed by up to 86 ps at SS and 51 ps at FF (open) | clock report, run route-09 |
 | Hold buffers | at most 10% of cell area | 1.6% (6,957 cells, 507.2 um2) | cell report, run route-09 |
 | Idle power | at most 15% of full load | 54.6%: 26.0 against 47.7 mW of standard cells at TT, an estimate with abstract SRAM views (open) | power ratio, run route-09 |
 | SLVT cells | at most 35% | 0% (LVT and RVT only) | cell report, run route-09 |
 | Static IR drop | 2% per rail | VDD 9.03% (63.2 mV), VSS 8.60% (60.2 mV) on a layout whose dirty routing shorts VDD to VSS (open); 8.96% in run route-05 | sign-off ir log, run signoff-03 (commit d0e7a59) |
 | Router and DRC | none | 96,258 router violations after one iteration, 13,337 of them shorts (open); on the GDS of run route-07, 17 deck rules broken in 157 sampled windows (M4.S.2 421 markers) and 6,784 shorts, VDD to VSS among them | run route-09 (commit d0e7a59); sign-off drc and lvs, run signoff-02 (commit 86a22dd) |
-| Cells | about 50,000; the size check allows 150,000 | 163,270 after synthesis, buffers and ties aside (open) | sign-off size, run signoff-02 (commit 86a22dd) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 with the links run's first phase rebuilt for the link RAM change; 29 of 30, 20 of 20 with the change before it, mutant 1 surviving | sign-off mutants, run links-01 (commits 962648f and 2b00a10); run mutants-03 (commit 6f76248) |
+| Cells | about 50,000; the size check allows 150,000 | 1.4314e5 after synthesis, buffers and ties aside, passes; 163,270 on the RTL of run route-09 | sign-off size, run size-03 (commit 4063711); run signoff-02 (commit 86a22dd) |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 with the weights run's ladder rounds; 29 of 30 on the size cuts before them, mutant 29 surviving | sign-off mutants, run mutants-04 (commits 9f8d6e1 and 4063711) |
 | Gate-level bench | passes on the synthesized and final netlists | 22 of 22 | sign-off gatesim, run signoff-02 (commit 86a22dd) |
 | Equivalence | final netlist equal to the synthesized one and the RTL | proved (equiv 6 of 6) in run signoff-02; rtl 6 of 6 in run route-05 | sign-off, runs signoff-02 and route-05 |
 | Scan shift | every chain, balanced within 10% | all 16 chains of the final netlist of run route-09 shift, 1,087 to 1,650 flops, 34.1% apart (open); the placed netlist of commit a830a7b has 1,614 to 1,615 flops (0.1% apart), chain 0 across both domains behind a lockup latch | scan shift, run route-09 (commit d0e7a59); scan shift and floorplan check, run scan-02 |
