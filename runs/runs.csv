@@ -30,3 +30,4 @@ route-09,2026-12-24,d0e7a59,final,-736.6,-3606048.8,156.8,0.0,5299.2,-13.4,0,962
 links-01,2026-12-24,6cc7fcf,synth,,,,,,,,,37491,165112
 size-03,2026-12-24,4063711,synth,,,,,,,,,35307,143155
 mutants-04,2026-12-24,9f8d6e1,rtl,,,,,,,,,,
+route-10,2026-12-24,4063711,global route,-1333.9,-5107776.4,,,,-173.0,0,,35307,143155

@@ -19,7 +19,7 @@ across both domains behind a lockup latch), the link RAM change of run links-01 
 run size-03 take synthesis from 165,112 to 143,155 cells, so the size check passes at 1.4314e5 cells. The bench
 catches every mutant again (run mutants-04, 30 of 30 and 20 of 20). Run route-10 took the cut RTL (commit
 4063711) through placement, clock trees and global routing with 0 overflow, but clk_core misses setup by
-1,333.9 ps and hold by 173.0 ps on global-route parasitics at SS, against 785.1 ps of setup after placement.
+1,333.9 ps and hold by 173.0 ps on global-route parasitics at SS before the stage's repair, which was stopped, against 785.1 ps of setup after placement (runs/route-10.rst).
 By the flow's own rule no detailed routing followed, so the routed figures below are still those of route-09.
 
 ![Routed layout of iarb](doc/layout.png)
@@ -37,7 +37,7 @@ layout in the kit, in grey outline.
 | Grants, one channel alone | 1000 per 1000 clk_core cycles | 1000 | sign-off bench, run route-05 |
 | EOP to first word | at most 24 clk_core cycles | 18 | sign-off bench, run route-05 |
 | Tag loop | at most 10 clk_core cycles | 7 | sign-off bench, run route-05 |
-| Setup, clk_core | slack 0 at SS, TT and FF | -736.6 ps at SS (10,253 endpoints), -243.3 ps at TT, met at FF (open); run route-10 (commit 4063711): -785.1 ps after placement with ideal clocks, -1,333.9 ps at global route | sign-off slack, run signoff-03 on the GDS of run route-09 (commit d0e7a59) |
+| Setup, clk_core | slack 0 at SS, TT and FF | -736.6 ps at SS (10,253 endpoints), -243.3 ps at TT, met at FF (open); run route-10 (commit 4063711): -785.1 ps after placement with ideal clocks, -1,333.9 ps at global route before its repair, which was stopped | sign-off slack, run signoff-03 on the GDS of run route-09 (commit d0e7a59) |
 | Setup, rx_clk | slack 0 | +156.8 ps at SS | flow final report, run route-09 (commit d0e7a59) |
 | Setup, scan_clk | slack 0 | +5,299.2 ps at SS | flow final report, run route-09 |
 | Hold, func | slack 0 | -19.1 ps at SS and -12.9 ps at TT on scan_in[0], -13.4 ps at FF (80 endpoints, the context register file's write data); no ECO ran (open) | sign-off slack, run signoff-03 |
