@@ -57,7 +57,7 @@ layout in the kit, in grey outline.
 | Gate-level bench | passes on the synthesized and final netlists | 22 of 22 | sign-off gatesim, run signoff-02 (commit 86a22dd) |
 | Equivalence | final netlist equal to the synthesized one and the RTL | proved (equiv 6 of 6) in run signoff-02; rtl 6 of 6 in run route-05 | sign-off, runs signoff-02 and route-05 |
 | Scan shift | every chain, balanced within 10% | all 16 chains of the final netlist of run route-09 shift, 1,087 to 1,650 flops, 34.1% apart (open); the placed netlist of commit a830a7b has 1,614 to 1,615 flops (0.1% apart), chain 0 across both domains behind a lockup latch | scan shift, run route-09 (commit d0e7a59); scan shift and floorplan check, run scan-02 |
-| Coverage, lines and branches | 90% each | 99.60% of lines, 97.99% of branches, no exclusions | sign-off coverage, run route-05 |
+| Coverage, lines and branches | 90% each | 99.75% of lines (1,177 of 1,180), 98.40% of branches (431 of 438), no exclusions | sign-off coverage in a clean-checkout `.ci/run` of commit 6e28792 |
 | Utilization | 52% | 52% at floorplan, 64% of the core in the final database (46,355 um2) | finish stage, run route-09 (commit d0e7a59) |
 
 Runs route-09 and signoff-03 are one `make signoff ROUTE_ANYWAY=1 DRT_END_ITER=0 ECO=0 THREADS=14
