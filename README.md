@@ -11,8 +11,8 @@ a GDS in 3 hours 19 minutes, with the global-route hold repair at 0 ps of margin
 its first iteration with 96,258 router violations, and no hold ECO (`GRT_HOLD_MARGIN=0 DRT_END_ITER=0 ECO=0`).
 On its extracted final database clk_core misses setup by 736.6 ps at SS and hold by 13.4 ps at FF, and shift
 hold misses by 13.4 ps at FF. Its sign-off run, signoff-03, followed in the same `make signoff` and ended with SIGNOFF FAIL: 20 checks pass, clocks, ir and routing fail, and size, drc, lvs, slack and electrical stand open. The cell
-count, three times the plan's, is the cause that the size, timing and routing misses share, and run size-02
-gives the cuts for the next RTL change.
+count, three times the plan's, was the cause that the size, timing and routing misses shared, and the cuts
+of run size-03 below took the size miss away.
 
 Since route-09, the scan chains are balanced (run scan-02, 1,614 to 1,615 flops on the placed netlist, chain 0
 across both domains behind a lockup latch), the link RAM change of run links-01 has landed, and the size cuts of
@@ -82,6 +82,11 @@ netlist without them.
 Commit 6cc7fcf gives a packet's last line the link RAM opposite its channel's tail, as its other lines have,
 because the links run in round-robin order sent 827 packets per 1,000 cycles with gaps that the NPU bus rule
 does not allow (run links-01).
+
+Commits 95d195c, f6d1d9f, 96d3716, 0a746fd and 12be20e cut the cell count, because the size check of run
+signoff-03 failed at 1.6327e5 cells (run size-03, review rows P9 to P11). The outline above belongs to the
+frozen netlist. The floorplan sizes the die from the netlist at 52%, so the cut netlist gets 217.296 x
+325.944 um (run route-10).
 
 ## Use
 
