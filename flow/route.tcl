@@ -34,9 +34,12 @@ set end_iteration 64
 if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
   set end_iteration $::env(DRT_END_ITER)
 }
+# -drc_report_iter_step 1 writes the markers after each iteration, so that a
+# run that is still going can be read by region and rule.
 set stage_start [clock seconds]
 detailed_route \
   -output_drc $flow_dir/route_drc.rpt \
+  -drc_report_iter_step 1 \
   -droute_end_iter $end_iteration \
   -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $stage_start}] s"

@@ -4,8 +4,9 @@ BACKEND_THREADS := 6
 BACKEND_OPENROAD := openroad -exit -no_splash -threads $(BACKEND_THREADS)
 # The detailed router's memory grows with its threads: 231,036 cells at six
 # threads, in the same process as global routing, ran out of 48 GB (run
-# route-03), so it runs alone at four.
-ROUTE_THREADS := 4
+# route-03), so it runs alone. At eight threads it peaked at 31.1 GB on
+# 164,000 cells (run route-12), which leaves room on 48 GB.
+ROUTE_THREADS := 8
 ROUTE_OPENROAD := openroad -exit -no_splash -threads $(ROUTE_THREADS)
 PYTHON_EXE ?= python3
 ROUTE_ANYWAY ?= 0
