@@ -94,3 +94,11 @@ cell-report: $(FLOW_DIR)/$(REPORT_STAGE).odb
 .PHONY: layout-image
 layout-image: $(FLOW_DIR)/final.gds
 	$(BACKEND_ENV) $(PYTHON_EXE) flow/layout_image.py $(FLOW_DIR)/final.gds doc/layout.png
+
+# Router markers by rule, region and cell density
+# MARKER_REPORT names a report of the router's (route_drc.rpt-N after
+# iteration N), read against the placement of the global-route database.
+.PHONY: route-markers
+MARKER_REPORT ?= $(FLOW_DIR)/route_drc.rpt
+route-markers:
+	MARKER_DB=$(FLOW_DIR)/grt.odb MARKER_REPORT=$(MARKER_REPORT) openroad -python -exit -threads 1 scripts/route_markers.py
