@@ -52,3 +52,7 @@ route-11,2026-12-25,49d8761,detailed route (stopped),-143.7,-103018.8,,,,7.0,0,,
 gating-02,2026-12-25,badb052,place,-15.3,-75.1,188.6,0.0,4887.1,23.5,,,37585,164229
 tree-02,2026-12-25,uncommitted,cts,,,,,,,,,,
 route-12,2026-12-25,874002a,detailed route (two iterations),-21.3,-236.8,,,,12.9,0,35542,,
+drc-01,2026-12-25,85fa12e,sign-off drc before detailed routing,,,,,,,,480,,
+power-02,2026-12-25,874002a,power ratio at global route,,,,,,,,,,
+eco-01,2026-12-25,85fa12e,eco stage on an unrouted database,,,,,,,,,,
+route-13,2026-12-25,85fa12e,detailed route (running),,,,,,,0,344,,

@@ -1,0 +1,68 @@
+route-13: detailed routing of the frozen netlist to its end
+===========================================================
+
+The routing stage ran again on the global route of run grt-04 (0 overflow, setup -21.3 ps,
+hold +12.9 ps), with the flow's defaults and the router pinned at eight threads, and with the
+markers now written after every iteration (``-drc_report_iter_step 1``)::
+
+   make route THREADS=8        (commit 85fa12e, started 18:27 UTC)
+
+The first two iterations repeat run route-12 exactly (116,558 and 35,542 violations), so the
+router is deterministic at a fixed thread count.
+
+What the tool said
+------------------
+
+==========  ===========  ==========  ====================================
+Iteration   Violations   Minutes     Leading markers
+==========  ===========  ==========  ====================================
+0           116,558      66          M2 end-of-line keep-outs (38,986)
+1           35,542       52          M2 keep-outs (11,031), M2 shorts
+2           33,315       46          M2 keep-outs (9,621)
+3           5,678        26          M2 keep-outs (1,143), M3 keep-outs
+4           2,974        8
+5           2,018        5
+6           1,568        4
+7           1,300        3
+8           1,125        5
+9           898          8           M2 and M3 keep-outs and shorts
+10          607          8
+11          422          8
+==========  ===========  ==========  ====================================
+
+Pin access took 24 minutes, and the peak was 31.2 GB in the second iteration. The first
+iteration took 66 minutes here against 53 in run route-12, because a sign-off DRC run (run
+drc-01) shared the machine.
+
+Where the markers lie
+---------------------
+
+``make route-markers`` reads a marker report against the placement of the global-route
+database, and bins the markers by rule, by distance from a macro and by 10 um tile. After the
+second iteration (27,195 markers in the report) and after the tenth (898), the markers follow
+neither the cell density nor the pin density of a tile::
+
+   iteration 1                                  iteration 9
+   density   tiles  markers  per tile           density   tiles  markers  per tile
+    40- 50%     118     8855      75.0            40- 50%     118      574       4.9
+    50- 60%     284    14026      49.4            50- 60%     284      324       1.1
+    60- 70%      58     1876      32.3            60- 70%      58        0       0.0
+
+Every tile holds 13 to 15 pins per um2, and the densest tiles (60 to 80% of cell area) have the
+fewest markers. This rules out the pin-access conflicts between packed cells that run route-12
+suspected, and with them padding in detailed placement as a remedy. After the ninth iteration
+the 898 markers lie in three clusters of the scheduler's select logic (AO21, OA22 and OA222
+cells with scan flops):
+
+==========================  ========  =================================================
+Tiles (x, y in um)          Markers   Beside
+==========================  ========  =================================================
+80 to 100, 260 to 290       700       the north-west corner of dequeue register file 1
+110 to 120, 180 to 190      161       the gap between dequeue register file 0 and line
+                                      buffer 1
+120 to 130, 220 to 230      33        the link RAMs' west side
+==========================  ========  =================================================
+
+The nets in them are ordinary logic and repair-buffer nets, none a clock or supply net more
+than a few times. These are spots where the logic next to a macro corner needs more wire than
+the layers leave, and the router works them down by about a quarter an iteration.

@@ -15,8 +15,8 @@ The outline is fixed at 223.560 x 335.340 um (74,969 um2), and the frozen netlis
 Clock trees and global routing have been run on the frozen netlist (runs cts-03 and grt-03): the designed
 trees reach 380 ps at SS with 36 ps of skew, setup misses by 43.1 ps after the clock stage's repair, and global
 routing has no overflow and misses setup by 21.3 ps after its repair (run grt-04). Detailed routing of that
-database left 116,558 violations after its first iteration and 35,542 after its second, and has not been run
-to the end (run route-12). The power grid's drop, DRC, LVS and the sign-off run have not yet been run on the frozen
+database at the flow's defaults went from 116,558 violations after its first iteration to 344 after its
+thirteenth, and had not ended when these figures were written (run route-13). The power grid's drop, DRC, LVS and the sign-off run have not yet been run on the frozen
 netlist. The physical figures in the table below that
 are marked "before the freeze" come from run route-09, a full flow to GDS of older RTL (commit d0e7a59) whose
 detailed routing was stopped after one iteration. Its sign-off run, signoff-03, ended with SIGNOFF FAIL.
@@ -51,10 +51,10 @@ flow stood, and none of them is a result of the frozen design.
 | Insertion delay at SS | 350 ps | clk_core 380 ps, rx_clk 307 ps at the clock stage, placement parasitics (open); 589 and 435 ps before the freeze | clock report, run cts-03 (commit 2a70177); run route-09 |
 | Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew clk_core 36 ps, rx_clk 36 ps at SS at the clock stage; tag_stage_one off by 16 ps at FF, every other offset within 14 ps (open) | clock report, run cts-03 |
 | Hold buffers | at most 10% of cell area | 1.8% (7,116 cells) at global route; 1.6% before the freeze | cell report, run grt-04 (commit 874002a); run route-09 |
-| Idle power | at most 15% of full load | 36.5% with the designed trees on an earlier placement, where the clock pins of the 5,629 ungated registers alone draw 16.5% (open); 23.8% with six more RTL gates on branch gating, not merged; 5.9% on the placed frozen netlist without trees; 54.6% before the freeze | power ratio, runs tree-01, gating-02 (commit badb052) and gate-04; run route-09 |
+| Idle power | at most 15% of full load | 35.5% on the global-route database, almost all clock and clocked registers (open); 36.5% with the designed trees on an earlier placement, where the clock pins of the 5,629 ungated registers alone draw 16.5% (open); 23.8% with six more RTL gates on branch gating, not merged; 5.9% on the placed frozen netlist without trees; 54.6% before the freeze | power ratio, runs power-02 (commit 874002a), tree-01, gating-02 (commit badb052) and gate-04; run route-09 |
 | SLVT cells | at most 35% | 2.9% (5,987 cells) at global route; 0.7% after placement | cell report, runs grt-04 and gate-04 |
 | Static IR drop | 2% per rail | estimate on the placed frozen netlist with the new grid: VDD 13.5 mV (1.93%), VSS 11.6 mV (1.66%) at 156 mW, and 7.5 and 8.3 mV with sign-off's macro load; not measured on a routed database or by the sign-off ir check (open); 9.03% and 8.60% before the freeze on a layout with shorts | flow/ir.tcl, run pdn-01 (commit af412f3); sign-off ir, run signoff-03 |
-| Global and detailed routing | no overflow, no violation | global route of the frozen netlist: 0 overflow, M3 the fullest layer at 57%, setup -129.9 ps and hold -4.9 ps before repair, -21.3 ps and +12.9 ps after it; detailed routing of it left 116,558 violations after its first iteration, 72% on M2 and M3, and 35,542 after its second, and its later iterations have not been run to the end; 96,258 router violations after one iteration before the freeze | runs grt-03 (commit 49d8761), grt-04 and route-12 (commit 874002a); run route-09 |
+| Global and detailed routing | no overflow, no violation | global route of the frozen netlist: 0 overflow, M3 the fullest layer at 57%, setup -129.9 ps and hold -4.9 ps before repair, -21.3 ps and +12.9 ps after it; detailed routing of it went from 116,558 violations after its first iteration to 5,678 after its fourth and 344 after its thirteenth, its last markers in three clusters of scheduler logic beside macros, and had not ended (open); 96,258 router violations after one iteration before the freeze | runs grt-03 (commit 49d8761), grt-04 (commit 874002a) and route-13 (commit 85fa12e); run route-09 |
 | Cells | the size check allows 280,000 | 1.6398e5 after synthesis, passes | sign-off size, run gate-04 |
 | Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | sign-off goals with the placement check, make goals on commit 74e7ab2 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20; survivors 27 (a link-queue slot that no run fills) and 99 (a reset value that changes no output, not proved) and a third, 109, that changes only which link RAM a reopened packet takes | sign-off mutants, run mutants-05 (commit 4d13893) |
@@ -93,8 +93,10 @@ The routing stage starts detailed routing only when setup at global route misses
 signoff ROUTE_ANYWAY=1` routes a database that misses by more, to bring up the later stages, and `ECO=0` passes
 the routed database to the finish stage without the hold ECO. `DRT_END_ITER=0` ends detailed routing after its
 first iteration, as in runs route-05 and route-07, and `GRT_HOLD_MARGIN=0` sets the hold margin of the
-global-route repair (15 ps unless set). One router iteration peaks at 47 GB at twelve threads (run route-07), so
-give the machine swap before `make signoff`. Pass the same settings to every
+global-route repair (15 ps unless set). The router runs at eight threads and peaked at 31.2 GB there (run
+route-13); at twelve threads one iteration took 47 GB (run route-07), so give the machine swap before `make
+signoff`. `make route-markers MARKER_REPORT=build/flow/route_drc.rpt-N.rpt` sorts the markers that the router
+writes after iteration N by rule, macro and tile. Pass the same settings to every
 later make command, since they are part of the stages' stamps.
 
 The tools are the machine's Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
