@@ -102,3 +102,11 @@ layout-image: $(FLOW_DIR)/final.gds
 MARKER_REPORT ?= $(FLOW_DIR)/route_drc.rpt
 route-markers:
 	MARKER_DB=$(FLOW_DIR)/grt.odb MARKER_REPORT=$(MARKER_REPORT) openroad -python -exit -threads 1 scripts/route_markers.py
+
+# The marker reader must stop on a report line that it cannot read
+.PHONY: check-route-markers
+check-route-markers:
+	@MARKER_DB=/nonexistent MARKER_REPORT=tests/cases/route_markers_bad.rpt openroad -python -exit -threads 1 scripts/route_markers.py 2>&1 \
+	  | grep -q "^markers: FAIL, line 6 of tests/cases/route_markers_bad.rpt not understood" \
+	  && echo "check-route-markers: PASS, the bad report stops the reader at line 6" \
+	  || { echo "check-route-markers: FAIL, the bad report was not refused at line 6"; exit 1; }

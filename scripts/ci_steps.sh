@@ -39,6 +39,7 @@ step early make early
 step goals make goals THREADS=4
 step dequeue-miss make dequeue-miss THREADS=4
 step floorplan-rules make check-floorplan
+step route-markers make check-route-markers
 
 # Collect the function checks
 wait "$function_pid"
