@@ -28,6 +28,10 @@ Iteration   Violations   Minutes     Leading markers
 9           898          8           M2 and M3 keep-outs and shorts
 10          607          8
 11          422          8
+12          344          11
+13          332          13
+14          279          12          M2 keep-outs (60), M2 shorts (34)
+15          257          14
 ==========  ===========  ==========  ====================================
 
 Pin access took 24 minutes, and the peak was 31.2 GB in the second iteration. The first
@@ -63,6 +67,38 @@ Tiles (x, y in um)          Markers   Beside
 120 to 130, 220 to 230      33        the link RAMs' west side
 ==========================  ========  =================================================
 
-The nets in them are ordinary logic and repair-buffer nets, none a clock or supply net more
-than a few times. These are spots where the logic next to a macro corner needs more wire than
-the layers leave, and the router works them down by about a quarter an iteration.
+The nets in them are ordinary logic and repair-buffer nets, and VDD is named in 13 of the 700
+markers of the first cluster. None of the 2,065 cells of that cluster drives or loads a macro
+pin, but a tenth of the nets that they drive span more than 36 um. The dequeue register files
+stand as one column from y = 192 to 263 um at x = 99 to 107 um, with scheduler logic on both
+sides, and they block M1 to M4. Horizontal wires between the two sides therefore either climb
+to M6 over the column or bend round its ends, and the clusters lie at those ends. After the
+fourteenth iteration 240 of the 279 markers lie in the 20 um square at the column's north-west
+end (x = 80 to 100 um, y = 260 to 280 um).
+
+Progress
+--------
+
+From the eleventh iteration on, the router removes a tenth to a fifth of the markers an
+iteration, and each iteration takes longer (14 minutes for the fifteenth), since only the
+crowded workers are left. At that rate it needs well over 20 more iterations, that is several
+hours, and it may settle on a remainder in the cluster. The run was left going, and its end is
+recorded below when it comes. The stage writes its database only at its end, so a run that is
+stopped leaves nothing to go on from.
+
+Next attempts
+-------------
+
+These follow from the clusters and were not tried here. Each changes the database before
+global routing, so each needs the grt stage again and a new route.
+
+* Keep cells back from the ends of the register-file column with partial placement blockages,
+  so that the wires that bend there find free tracks.
+* Let global routing see the ends as crowded, with a region adjustment on M2 to M4 over them, so
+  that it sends the crossing wires over the column on M5 and M6 instead.
+* Move the dequeue register files out of the scheduler logic, against the die edge or beside
+  the link RAMs, which is a floorplan change.
+
+A trial of routability-driven global placement was started in a separate clone. Its placer
+inflated only 0.1% of the cell area, because its congestion estimate sees no crowding at this
+density, so it is not expected to clear the clusters.
