@@ -307,9 +307,10 @@ only the requirements, the scheduler unit page and its RTL.
      - serious
      - The flow's rule holds: detailed routing starts only with no overflow and timing nearly
        met, and sign-off figures are quoted only from a converged route. No such route exists
-       yet: the first route of the frozen netlist that the rule let start left 116,558
-       violations after its first iteration and 35,542 after its second (run route-12).
-     - open; run route-12
+       yet. The route of the frozen netlist at the flow's defaults went from 116,558
+       violations after its first iteration to 257 after its sixteenth, most of them at one end
+       of the dequeue register-file column, and had not ended (runs route-12 and route-13).
+     - open; runs route-12 and route-13
    * - G1
      - A channel with several packets queued, whose link reads are refused four times (or held
        by weight reads), stops the dequeue for good: a fetched grant waited for any older grant
