@@ -32,6 +32,8 @@ Iteration   Violations   Minutes     Leading markers
 13          332          13
 14          279          12          M2 keep-outs (60), M2 shorts (34)
 15          257          14
+16          207          17          M2 keep-outs (54), M2 shorts (27)
+17          207          8
 ==========  ===========  ==========  ====================================
 
 Pin access took 24 minutes, and the peak was 31.2 GB in the second iteration. The first
@@ -80,9 +82,10 @@ Progress
 --------
 
 From the eleventh iteration on, the router removes a tenth to a fifth of the markers an
-iteration, and each iteration takes longer (14 minutes for the fifteenth), since only the
-crowded workers are left. At that rate it needs well over 20 more iterations, that is several
-hours, and it may settle on a remainder in the cluster. The run was left going, and its end is
+iteration, and each iteration takes longer (17 minutes for the sixteenth), since only the
+crowded workers are left. The seventeenth left the count at 207, so the router has stalled on
+the cluster's remainder, and at this rate it would need many more iterations, if it ends at
+zero at all. The run was left going, and its end is
 recorded below when it comes. The stage writes its database only at its end, so a run that is
 stopped leaves nothing to go on from.
 
@@ -99,6 +102,6 @@ global routing, so each needs the grt stage again and a new route.
 * Move the dequeue register files out of the scheduler logic, against the die edge or beside
   the link RAMs, which is a floorplan change.
 
-A trial of routability-driven global placement was started in a separate clone. Its placer
-inflated only 0.1% of the cell area, because its congestion estimate sees no crowding at this
-density, so it is not expected to clear the clusters.
+Routability-driven global placement (run grt-05) leaves the cluster almost as full, though it
+gains much setup. A trial of the second attempt, a local reserve of tracks where the first
+global route fills M4 to M7, was started on the clock-stage database of this run.
