@@ -34,6 +34,8 @@ Iteration   Violations   Minutes     Leading markers
 15          257          14
 16          207          17          M2 keep-outs (54), M2 shorts (27)
 17          207          8
+18          113          11
+19          71           6
 ==========  ===========  ==========  ====================================
 
 Pin access took 24 minutes, and the peak was 31.2 GB in the second iteration. The first
@@ -83,9 +85,8 @@ Progress
 
 From the eleventh iteration on, the router removes a tenth to a fifth of the markers an
 iteration, and each iteration takes longer (17 minutes for the sixteenth), since only the
-crowded workers are left. The seventeenth left the count at 207, so the router has stalled on
-the cluster's remainder, and at this rate it would need many more iterations, if it ends at
-zero at all. The run was left going, and its end is
+crowded workers are left. The seventeenth left the count at 207, and the eighteenth and nineteenth then took it to 113
+and 71. The run was left going, and its end is
 recorded below when it comes. The stage writes its database only at its end, so a run that is
 stopped leaves nothing to go on from.
 
@@ -103,5 +104,5 @@ global routing, so each needs the grt stage again and a new route.
   the link RAMs, which is a floorplan change.
 
 Routability-driven global placement (run grt-05) leaves the cluster almost as full, though it
-gains much setup. A trial of the second attempt, a local reserve of tracks where the first
-global route fills M4 to M7, was started on the clock-stage database of this run.
+gains much setup. A local reserve of tracks where the first global route fills M4 to M7 (run grt-06) stretched
+the clock nets again and lost 244 ps of setup at global route, so it was dropped.
