@@ -1,5 +1,5 @@
-route-13: detailed routing of the frozen netlist to its end
-===========================================================
+route-13: detailed routing of the frozen netlist to zero violations
+===================================================================
 
 The routing stage ran again on the global route of run grt-04 (0 overflow, setup -21.3 ps,
 hold +12.9 ps), with the flow's defaults and the router pinned at eight threads, and with the
@@ -36,6 +36,10 @@ Iteration   Violations   Minutes     Leading markers
 17          207          8
 18          113          11
 19          71           6
+20 to 27    40 to 22     1 to 7      guide-tile passes
+28          2                        stubborn-tile pass
+29 to 34    2 to 1
+35          0                        stubborn-tile pass
 ==========  ===========  ==========  ====================================
 
 Pin access took 24 minutes, and the peak was 31.2 GB in the second iteration. The first
@@ -80,21 +84,31 @@ to M6 over the column or bend round its ends, and the clusters lie at those ends
 fourteenth iteration 240 of the 279 markers lie in the 20 um square at the column's north-west
 end (x = 80 to 100 um, y = 260 to 280 um).
 
-Progress
---------
+Result
+------
 
-From the eleventh iteration on, the router removes a tenth to a fifth of the markers an
-iteration, and each iteration takes longer (17 minutes for the sixteenth), since only the
-crowded workers are left. The seventeenth left the count at 207, and the eighteenth and nineteenth then took it to 113
-and 71. The run was left going, and its end is
-recorded below when it comes. The stage writes its database only at its end, so a run that is
-stopped leaves nothing to go on from.
+The router ended with no violation after its 36th pass (iteration 35), at 01:05 UTC, in
+23,609 s of detailed routing (6 h 33 min, pin access included) and 30.6 CPU hours, with a peak
+of 31.2 GB::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 2277177 um.
+   Total number of vias = 2846831.
+   route: 0 routing violations
+   flow: route took 23893 s
+
+From iteration 11 to 19 the router removed a tenth to a half of the markers an iteration, at 6
+to 17 minutes an iteration, since only the crowded workers were left, and it stood at 207 for
+one iteration. Its guide-tile and stubborn-tile passes (from iteration 20) took the last 71 to
+zero, the stubborn-tile passes of iterations 28 and 35 clearing most of them. The routed
+database and its SPEF (``route.odb``, ``route.spef``) are kept under build/ for the ECO stage.
 
 Next attempts
 -------------
 
-These follow from the clusters and were not tried here. Each changes the database before
-global routing, so each needs the grt stage again and a new route.
+The route converged, but it took six and a half hours, most of them in the cluster. These
+attempts aim to shorten it and were not tried. Each changes the database before global routing, so each needs the
+grt stage again and a new route.
 
 * Keep cells back from the ends of the register-file column with partial placement blockages,
   so that the wires that bend there find free tracks.
@@ -104,5 +118,5 @@ global routing, so each needs the grt stage again and a new route.
   the link RAMs, which is a floorplan change.
 
 Routability-driven global placement (run grt-05) leaves the cluster almost as full, though it
-gains much setup. A local reserve of tracks where the first global route fills M4 to M7 (run grt-06) stretched
-the clock nets again and lost 244 ps of setup at global route, so it was dropped.
+gains much setup. A local reserve of tracks where the first global route fills M4 to M7 (run
+grt-06) stretched the clock nets again and lost 244 ps of setup at global route, so it was dropped.

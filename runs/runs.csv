@@ -55,6 +55,6 @@ route-12,2026-12-25,874002a,detailed route (two iterations),-21.3,-236.8,,,,12.9
 drc-01,2026-12-25,85fa12e,sign-off drc before detailed routing,,,,,,,,480,,
 power-02,2026-12-25,874002a,power ratio at global route,,,,,,,,,,
 eco-01,2026-12-25,85fa12e,eco stage on an unrouted database,,,,,,,,,,
-route-13,2026-12-25,85fa12e,detailed route (running at iteration 20),,,,,,,0,71,,
+route-13,2026-12-25,85fa12e,detailed route (36 passes),,,,,,,0,0,,
 grt-05,2026-12-25,accd4b9,global route (trial),-1.0,-2.0,,,,11.6,0,,,
 grt-06,2026-12-26,c6bcf29,global route (trial; stopped before repair),-373.5,-270555.6,,,,-143.0,0,,,

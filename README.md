@@ -15,9 +15,8 @@ The outline is fixed at 223.560 x 335.340 um (74,969 um2), and the frozen netlis
 Clock trees and global routing have been run on the frozen netlist (runs cts-03 and grt-03): the designed
 trees reach 380 ps at SS with 36 ps of skew, setup misses by 43.1 ps after the clock stage's repair, and global
 routing has no overflow and misses setup by 21.3 ps after its repair (run grt-04). Detailed routing of that
-database at the flow's defaults went from 116,558 violations after its first iteration to 71 after its
-nineteenth, most of them at one end of the dequeue register-file column, and had not ended when these figures
-were written (run route-13). Routability-driven placement brings global route to -1.0 ps
+database at the flow's defaults ended with no violation after 36 passes of the router, in six and a half
+hours, most of them spent at one end of the dequeue register-file column (run route-13, commit 85fa12e). Routability-driven placement brings global route to -1.0 ps
 after repair on branch routability (run grt-05), and no detailed route of it exists yet. The power grid's drop, DRC, LVS and the sign-off run have not yet been run on the frozen
 netlist. The physical figures in the table below that
 are marked "before the freeze" come from run route-09, a full flow to GDS of older RTL (commit d0e7a59) whose
@@ -56,7 +55,7 @@ flow stood, and none of them is a result of the frozen design.
 | Idle power | at most 15% of full load | 35.5% on the global-route database, almost all clock and clocked registers (open); 36.5% with the designed trees on an earlier placement, where the clock pins of the 5,629 ungated registers alone draw 16.5% (open); 23.8% with six more RTL gates on branch gating, not merged; 5.9% on the placed frozen netlist without trees; 54.6% before the freeze | power ratio, runs power-02 (commit 874002a), tree-01, gating-02 (commit badb052) and gate-04; run route-09 |
 | SLVT cells | at most 35% | 2.9% (5,987 cells) at global route; 0.7% after placement | cell report, runs grt-04 and gate-04 |
 | Static IR drop | 2% per rail | estimate on the placed frozen netlist with the new grid: VDD 13.5 mV (1.93%), VSS 11.6 mV (1.66%) at 156 mW, and 7.5 and 8.3 mV with sign-off's macro load; not measured on a routed database or by the sign-off ir check (open); 9.03% and 8.60% before the freeze on a layout with shorts | flow/ir.tcl, run pdn-01 (commit af412f3); sign-off ir, run signoff-03 |
-| Global and detailed routing | no overflow, no violation | global route of the frozen netlist: 0 overflow, M3 the fullest layer at 57%, setup -129.9 ps and hold -4.9 ps before repair, -21.3 ps and +12.9 ps after it; detailed routing of it went from 116,558 violations after its first iteration to 5,678 after its fourth and 71 after its nineteenth, its last markers at the ends of the dequeue register-file column, and had not ended (open); 96,258 router violations after one iteration before the freeze | runs grt-03 (commit 49d8761), grt-04 (commit 874002a) and route-13 (commit 85fa12e); run route-09 |
+| Global and detailed routing | no overflow, no violation | global route of the frozen netlist: 0 overflow, M3 the fullest layer at 57%, setup -129.9 ps and hold -4.9 ps before repair, -21.3 ps and +12.9 ps after it; detailed routing of it ends with 0 violations after 36 router passes (6 h 33 min), from 116,558 after the first, its last markers at one end of the dequeue register-file column; sign-off's routing check not yet run on it; 96,258 router violations after one iteration before the freeze | runs grt-03 (commit 49d8761), grt-04 (commit 874002a) and route-13 (commit 85fa12e); run route-09 |
 | Cells | the size check allows 280,000 | 1.6398e5 after synthesis, passes | sign-off size, run gate-04 |
 | Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | sign-off goals with the placement check, make goals on commit 74e7ab2 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20; survivors 27 (a link-queue slot that no run fills) and 99 (a reset value that changes no output, not proved) and a third, 109, that changes only which link RAM a reopened packet takes | sign-off mutants, run mutants-05 (commit 4d13893) |
