@@ -13,8 +13,10 @@ set_propagated_clock [all_clocks]
 # Fill the empty sites
 # Only fillers go in, because decap cells placed after routing can break
 # the spacing to routed M1 wires. Each threshold flavour needs fillers of
-# its own implant, and the clock gates are RVT.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# its own implant: the clock gates are RVT, and the setup repairs leave SLVT
+# cells, without whose fillers the placer stops (DPL-0050).
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement
 
