@@ -16,7 +16,9 @@ Clock trees and global routing have been run on the frozen netlist (runs cts-03 
 trees reach 380 ps at SS with 36 ps of skew, setup misses by 43.1 ps after the clock stage's repair, and global
 routing has no overflow and misses setup by 21.3 ps after its repair (run grt-04). Detailed routing of that
 database at the flow's defaults ended with no violation after 36 passes of the router, in six and a half
-hours, most of them spent at one end of the dequeue register-file column (run route-13, commit 85fa12e). Routability-driven placement brings global route to -1.0 ps
+hours, most of them spent at one end of the dequeue register-file column (run route-13, commit 85fa12e).
+Extracted, that database misses setup by 154.9 ps at SS, in the high-fanout buffer trees of the channel decode,
+so the ECO stage, which repairs setup only within 100 ps, repaired hold alone (run eco-02). Routability-driven placement brings global route to -1.0 ps
 after repair on branch routability (run grt-05), and no detailed route of it exists yet. The power grid's drop, DRC, LVS and the sign-off run have not yet been run on the frozen
 netlist. The physical figures in the table below that
 are marked "before the freeze" come from run route-09, a full flow to GDS of older RTL (commit d0e7a59) whose
@@ -24,8 +26,9 @@ detailed routing was stopped after one iteration. Its sign-off run, signoff-03, 
 
 ![Routed layout of iarb](doc/layout.png)
 
-The picture is the GDS of run route-09, on RTL from before the freeze (`flow/layout_image.py`): M2 to M7 in
-colour, the 19 macros, which have no layout in the kit, in grey outline. No GDS of the frozen netlist exists yet.
+The picture is the GDS of the frozen netlist's routed database of run route-13, streamed before any ECO (run
+eco-02, commit 0bd1aa7, `flow/layout_image.py`): M2 to M7 in colour, the 19 macros, which have no layout in the
+kit, in grey outline. No DRC, LVS or sign-off run has read that GDS.
 
 ## Targets and results
 
@@ -44,8 +47,8 @@ flow stood, and none of them is a result of the frozen design.
 | Tag loop | at most 10 clk_core cycles | 7; the same at 14, 16 and 18 tag bits | the same run; run widths-01 (commit f33b2b0) |
 | Setup, clk_core, after placement | at least -56 ps at SS, ideal clocks with the offsets | -5.7 ps (47 endpoints, TNS -87.7 ps) | placement report, run gate-04 (commit 5334df1) |
 | Setup, rx_clk and scan_clk, after placement | slack 0 | +125.4 ps and +4,876.4 ps | run gate-04 |
-| Setup, clk_core, final | slack 0 at SS, TT and FF | not run on the frozen netlist; -21.3 ps at SS and FF at global route; -736.6 ps at SS before the freeze | grt stage, run grt-04 (commit 874002a); sign-off slack, run signoff-03 |
-| Hold, func and shift | slack 0 | not run on the frozen netlist; -19.1 ps (scan_in[0]) and -13.4 ps at FF before the freeze | sign-off slack, run signoff-03 |
+| Setup, clk_core, final | slack 0 at SS, TT and FF | -154.9 ps at SS (TNS -33,705 ps) on the extracted routed database before the ECO, in the channel decode's buffer trees (open); -21.3 ps at global route; not yet run by sign-off; -736.6 ps at SS before the freeze | ECO stage, run eco-02 (commit 483b399); run grt-04 (commit 874002a); sign-off slack, run signoff-03 |
+| Hold, func and shift | slack 0 | func -6.9 ps at SS and FF on the extracted routed database before the ECO's hold repair (332 endpoints, repaired, its routing unfinished); not yet run by sign-off; -19.1 ps (scan_in[0]) and -13.4 ps at FF before the freeze | ECO stage, run eco-02; sign-off slack, run signoff-03 |
 | Recovery | slack 0 | not run on the frozen netlist; core_rst_n 55.8 ps late at SS before the freeze | sign-off slack, run signoff-03 |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07; CI's early step |
 | Slew and capacitance | within the library limits | not run on the frozen netlist; 418 pins over the slew limit before the freeze | sign-off electrical, run signoff-03 |
