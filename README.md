@@ -48,7 +48,7 @@ flow stood, and none of them is a result of the frozen design.
 | Setup, clk_core, after placement | at least -56 ps at SS, ideal clocks with the offsets | -5.7 ps (47 endpoints, TNS -87.7 ps) | placement report, run gate-04 (commit 5334df1) |
 | Setup, rx_clk and scan_clk, after placement | slack 0 | +125.4 ps and +4,876.4 ps | run gate-04 |
 | Setup, clk_core, final | slack 0 at SS, TT and FF | -154.9 ps at SS (TNS -33,705 ps) on the extracted routed database before the ECO, in the channel decode's buffer trees (open); -21.3 ps at global route; not yet run by sign-off; -736.6 ps at SS before the freeze | ECO stage, run eco-02 (commit 483b399); run grt-04 (commit 874002a); sign-off slack, run signoff-03 |
-| Hold, func and shift | slack 0 | func -6.9 ps at SS and FF on the extracted routed database before the ECO's hold repair (332 endpoints, repaired, its routing unfinished); not yet run by sign-off; -19.1 ps (scan_in[0]) and -13.4 ps at FF before the freeze | ECO stage, run eco-02; sign-off slack, run signoff-03 |
+| Hold, func and shift | slack 0 | func -6.9 ps at SS or FF on the extracted routed database before the ECO's hold repair (332 endpoints, repaired, its routing unfinished); not yet run by sign-off; -19.1 ps (scan_in[0]) and -13.4 ps at FF before the freeze | ECO stage, run eco-02; sign-off slack, run signoff-03 |
 | Recovery | slack 0 | not run on the frozen netlist; core_rst_n 55.8 ps late at SS before the freeze | sign-off slack, run signoff-03 |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07; CI's early step |
 | Slew and capacitance | within the library limits | not run on the frozen netlist; 418 pins over the slew limit before the freeze | sign-off electrical, run signoff-03 |
