@@ -307,10 +307,10 @@ only the requirements, the scheduler unit page and its RTL.
      - serious
      - The flow's rule holds: detailed routing starts only with no overflow and timing nearly
        met, and sign-off figures are quoted only from a converged route. No such route exists
-       yet. The route of the frozen netlist at the flow's defaults went from 116,558
-       violations after its first iteration to 257 after its sixteenth, most of them at one end
-       of the dequeue register-file column, and had not ended (runs route-12 and route-13).
-     - open; runs route-12 and route-13
+       yet from sign-off. The route of the frozen netlist at the flow's defaults ends with no
+       violation after 36 router passes (run route-13), and its extracted timing misses setup by
+       154.9 ps at SS (run eco-02), so sign-off has not yet read it.
+     - open; runs route-13 and eco-02
    * - G1
      - A channel with several packets queued, whose link reads are refused four times (or held
        by weight reads), stops the dequeue for good: a fetched grant waited for any older grant
