@@ -306,10 +306,10 @@ only the requirements, the scheduler unit page and its RTL.
        detailed routing stopped after one iteration with 96,258 violations.
      - serious
      - The flow's rule holds: detailed routing starts only with no overflow and timing nearly
-       met, and sign-off figures are quoted only from a converged route. No such route exists
-       yet from sign-off. The route of the frozen netlist at the flow's defaults ends with no
-       violation after 36 router passes (run route-13), and its extracted timing misses setup by
-       154.9 ps at SS (run eco-02), so sign-off has not yet read it.
+       met, and sign-off figures are quoted only from a converged route. The route of the
+       frozen netlist at the flow's defaults ends with no violation after 36 router passes (run
+       route-13). Its extracted timing misses setup by 154.9 ps at SS (run eco-02), and no
+       sign-off run has read it yet.
      - open; runs route-13 and eco-02
    * - G1
      - A channel with several packets queued, whose link reads are refused four times (or held
