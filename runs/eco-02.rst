@@ -47,4 +47,16 @@ The filler placement stopped because the setup repairs leave SLVT cells, and the
 fillers of LVT and RVT only. Commit 0bd1aa7 adds the SLVT fillers, after which the stage placed
 846,888 fillers and streamed the GDS (191 cells, the four macros empty since the kit has no
 layout for them). That GDS, of the routed database before any ECO, gives the layout picture
-``doc/layout.png`` (``flow/layout_image.py``). No DRC, LVS or sign-off run has read it.
+``doc/layout.png`` (``flow/layout_image.py``).
+
+Sign-off's lvs and drc checks were then run on it in the same clone
+(``signoff run signoff/iarb.toml --only drc,lvs --out /var/cache/trial2/signoff_drc -j 6``). LVS
+ended in 874 s::
+
+   FAIL  lvs          7 of 8 items passed, 874 s
+           fail pending/shorts: nothing fails under the pending row iarb:lvs:shorts: remove the row
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+Every item of the check passes on the routed GDS, including shorts, which stood at 6,281 on the
+GDS of run route-09, and its one failure is the stale pending row, which is removed. The drc
+check had not ended when the working session did.

@@ -28,7 +28,7 @@ detailed routing was stopped after one iteration. Its sign-off run, signoff-03, 
 
 The picture is the GDS of the frozen netlist's routed database of run route-13, streamed before any ECO (run
 eco-02, commit 0bd1aa7, `flow/layout_image.py`): M2 to M7 in colour, the 19 macros, which have no layout in the
-kit, in grey outline. No DRC, LVS or sign-off run has read that GDS.
+kit, in grey outline. Sign-off's lvs check passes every item on that GDS (run eco-02); no other sign-off check has read it.
 
 ## Targets and results
 
