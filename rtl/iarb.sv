@@ -53,6 +53,8 @@ module iarb
   logic [63:0]          fifo_read_sideband;
   logic [DATA_BITS-1:0] fifo_read_data;
   logic                 fifo_empty;
+  logic                 fifo_room;
+  logic                 fifo_replay;
   logic                 core_clean;
 
   // line buffer
@@ -96,6 +98,7 @@ module iarb
   logic                 free_valid;
   logic [LINE_BITS-1:0] free_line;
   logic [CHAN_BITS-1:0] free_chan;
+  logic                 free_discard_end;
 
   // packet status
   logic [LINES-1:0]     line_bad;
@@ -192,6 +195,8 @@ module iarb
     .read_sideband    (fifo_read_sideband),
     .read_data        (fifo_read_data),
     .empty            (fifo_empty),
+    .room             (fifo_room),
+    .replay           (fifo_replay),
     .core_clean       (core_clean),
     .test_enable      (scan_en)
   );
@@ -206,6 +211,8 @@ module iarb
     .fifo_data            (fifo_read_data),
     .rx_reset_in_core     (rx_reset_in_core),
     .fifo_empty           (fifo_empty),
+    .fifo_room            (fifo_room),
+    .fifo_replay          (fifo_replay),
     .core_clean           (core_clean),
     .write_valid          (buffer_write_valid),
     .write_line           (buffer_write_line),
@@ -223,6 +230,7 @@ module iarb
     .enqueue_lines        (enqueue_lines),
     .free_valid           (free_valid),
     .free_line            (free_line),
+    .free_discard_end     (free_discard_end),
     .line_bad             (line_bad),
     .line_discard         (line_discard),
     .open_channels        (open_channels),
@@ -307,6 +315,7 @@ module iarb
     .free_valid       (free_valid),
     .free_line        (free_line),
     .free_chan        (free_chan),
+    .free_discard_end (free_discard_end),
     .cfg_line_valid   (cfg_line_valid),
     .cfg_line_ready   (cfg_line_ready),
     .cfg_line_data    (cfg_line_data),

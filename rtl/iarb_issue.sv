@@ -25,6 +25,7 @@ module iarb_issue
   output logic                 free_valid,
   output logic [LINE_BITS-1:0] free_line,
   output logic [CHAN_BITS-1:0] free_chan,
+  output logic                 free_discard_end,
   output logic                 cfg_line_valid,
   input  logic                 cfg_line_ready,
   output logic [DATA_BITS-1:0] cfg_line_data,
@@ -102,6 +103,7 @@ module iarb_issue
   logic       read_valid;
   line_info_t read_info;
   logic       hold;
+  logic       walk_owes;
   logic       fire_read;
   logic       fire_discard;
   logic       fire;
@@ -181,10 +183,14 @@ module iarb_issue
     walk_start_info.last = 1'b0;
   end
 
+  // Keep the walk's tail line until its entry read has been accepted.
+  // Freeing it earlier retires the entry's queued write, and the line can be given to another packet.
+  assign walk_owes = walk_valid && !link_wait && walk_remaining >= 8'd2 && read_info.line == walk_tail;
+
   // Read only when every word in flight has a place to land
-  assign fire_read = read_valid && !read_info.discard && published && !hold
+  assign fire_read = read_valid && !read_info.discard && published && !hold && !walk_owes
                    && (read_info.command ? command_room : output_room);
-  assign fire_discard = read_valid && read_info.discard;
+  assign fire_discard = read_valid && read_info.discard && !walk_owes;
   assign fire = fire_read || fire_discard;
   assign advance = !read_valid || fire;
   assign pop = advance && slot_count != 3'd0;
@@ -304,6 +310,7 @@ module iarb_issue
       free_valid <= 1'b0;
       free_line <= '0;
       free_chan <= '0;
+      free_discard_end <= 1'b0;
     end else begin
       if (advance) begin
         read_valid <= slot_count != 3'd0;
@@ -322,6 +329,7 @@ module iarb_issue
       free_valid <= fire;
       free_line <= read_info.line;
       free_chan <= read_info.chan;
+      free_discard_end <= fire_discard && read_info.last;
     end
   end
 

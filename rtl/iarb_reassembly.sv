@@ -11,6 +11,8 @@ module iarb_reassembly
   input  logic [DATA_BITS-1:0] fifo_data,
   input  logic                 rx_reset_in_core,
   input  logic                 fifo_empty,
+  input  logic                 fifo_room,
+  output logic                 fifo_replay,
   output logic                 core_clean,
   output logic                 write_valid,
   output logic [LINE_BITS-1:0] write_line,
@@ -28,6 +30,7 @@ module iarb_reassembly
   output logic [7:0]           enqueue_lines,
   input  logic                 free_valid,
   input  logic [LINE_BITS-1:0] free_line,
+  input  logic                 free_discard_end,
   output logic [LINES-1:0]     line_bad,
   output logic [LINES-1:0]     line_discard,
   output logic [CHANNELS-1:0]  open_channels,
@@ -127,6 +130,7 @@ module iarb_reassembly
   logic                 line_ok;
   logic                 start_drop;
   logic                 discard;
+  logic                 wait_line;
   logic                 preferred;
   logic                 packet_ram;
   logic [1:0]           reader_busy;
@@ -171,6 +175,7 @@ module iarb_reassembly
   logic [7:0]           list_free [2][2];
   logic [8:0]           bank_free [2];
   logic                 more_free_bank;
+  logic [9:0]           discards_held;
 
   // Enqueue queue
   logic                  queue_valid;
@@ -226,7 +231,7 @@ module iarb_reassembly
       is_open <= 1'b0;
       tail_ram_q <= 1'b0;
     end else begin
-      s1_valid <= op_valid;
+      s1_valid <= op_valid && !wait_line;
       s1_sweep <= op_sweep;
       s1_chan <= op_chan;
       s1_sop <= fifo_sideband[SIDEBAND_SOP];
@@ -263,7 +268,7 @@ module iarb_reassembly
   assign start = is_word && s1_sop;
   assign append = is_word && !s1_sop && is_open;
   assign drop_idle = is_word && !s1_sop && !is_open;
-  assign close_old = start && is_open;
+  assign close_old = start && is_open && !wait_line;
   assign sweep_close = s1_valid && s1_sweep && is_open;
   assign need_line = start || append;
 
@@ -272,8 +277,14 @@ module iarb_reassembly
   assign double_blocked = double_close && queue_used == 3'd4;
 
   assign any_free = next_free_valid[0][0] || next_free_valid[0][1] || next_free_valid[1][0] || next_free_valid[1][1];
-  assign start_drop = start && (!any_free || double_blocked);
-  assign discard = append && !any_free;
+
+  // Let a burst that finds no line wait while a discarded packet still holds lines, because the walk
+  // frees them a few cycles later. The FIFO reads the word again, and the word behind it is squashed.
+  assign wait_line = need_line && !any_free && discards_held != 10'd0 && fifo_room && clean_state == CLEAN_RUN;
+  assign fifo_replay = wait_line;
+
+  assign start_drop = start && !wait_line && (!any_free || double_blocked);
+  assign discard = append && !any_free && !wait_line;
   assign line_ok = need_line && any_free && !(start && double_blocked);
 
   // Choose the bank of the new line
@@ -283,7 +294,7 @@ module iarb_reassembly
   // A packet's lines, its last line too, use the RAM opposite its channel's last enqueued line. Its own entry post
   // and the descriptor post of its enqueue then go to different RAMs, and each channel's descriptor posts and
   // dequeue reads alternate between the RAMs packet by packet, whatever the order in which channels close.
-  assign packet_ram = close_old ? !ctx_previous[0] : !tail_ram_q;
+  assign packet_ram = (start && is_open) ? !ctx_previous[0] : !tail_ram_q;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -411,7 +422,7 @@ module iarb_reassembly
   always_ff @(posedge clock) begin
     if (reset) begin
       open_flags <= '0;
-    end else if (s1_valid) begin
+    end else if (s1_valid && !wait_line) begin
       open_flags[s1_chan] <= open_next;
     end
   end
@@ -428,7 +439,7 @@ module iarb_reassembly
       for (int c = 0; c < CHANNELS; c++) begin
         tail_ram[c] <= ^c[CHAN_BITS-1:0];
       end
-    end else if (s1_valid) begin
+    end else if (s1_valid && !wait_line) begin
       tail_ram[s1_chan] <= tail_ram_next;
     end
   end
@@ -499,6 +510,15 @@ module iarb_reassembly
     end else begin
       more_free_bank <= bank_free[1] > bank_free[0];
       free_lines <= {1'b0, bank_free[0]} + {1'b0, bank_free[1]};
+    end
+  end
+
+  // Count the discarded packets whose lines are not all freed
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      discards_held <= '0;
+    end else begin
+      discards_held <= discards_held + 10'(discard || sweep_close) - 10'(free_discard_end);
     end
   end
 

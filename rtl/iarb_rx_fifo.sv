@@ -19,6 +19,8 @@ module iarb_rx_fifo
   output logic [63:0]          read_sideband,
   output logic [DATA_BITS-1:0] read_data,
   output logic                 empty,
+  output logic                 room,
+  input  logic                 replay,
   input  logic                 core_clean,
 
   input  logic                 test_enable
@@ -52,10 +54,22 @@ module iarb_rx_fifo
   logic [POINTER_BITS-1:0] data_pointer;
   logic [POINTER_BITS-1:0] data_pointer_next;
   logic [POINTER_BITS-1:0] data_gray;
+  logic                    taken;
+  logic [POINTER_BITS-1:0] kept_pointer;
+  logic [POINTER_BITS-1:0] kept_pointer_next;
   logic [2:0]              rx_reset_age;
   logic                    word_stored;
   logic [63:0]             sideband_data;
   logic                    sideband_clock;
+
+  function automatic logic [POINTER_BITS-1:0] gray_to_binary(input logic [POINTER_BITS-1:0] gray);
+    logic [POINTER_BITS-1:0] binary;
+    binary[POINTER_BITS-1] = gray[POINTER_BITS-1];
+    for (int i = POINTER_BITS - 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
 
   // advance the write pointer
   assign write_pointer_next = write_pointer + 1'b1;
@@ -163,27 +177,57 @@ module iarb_rx_fifo
       read_pending <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      if (read_enable) begin
+      if (replay) begin
+        read_pointer <= kept_pointer;
+        read_gray <= kept_pointer ^ (kept_pointer >> 1);
+      end else if (read_enable) begin
         read_pointer <= read_pointer_next;
         read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
       end
-      read_pending <= read_enable;
-      read_valid <= read_pending;
+      read_pending <= read_enable && !replay;
+      read_valid <= read_pending && !replay;
     end
   end
 
   // Read the data macros two cycles after the sideband, in the cycle of read_valid, so that their
-  // output goes straight to the reassembly's line-buffer write register. The rx side sees this
-  // later pointer, because a slot is free only once its data is read.
+  // output goes straight to the reassembly's line-buffer write register.
   assign data_pointer_next = data_pointer + 1'b1;
 
   always_ff @(posedge read_clock) begin
     if (core_reset) begin
       data_pointer <= '0;
-      data_gray <= '0;
+    end else if (replay) begin
+      data_pointer <= kept_pointer;
     end else if (read_valid) begin
       data_pointer <= data_pointer_next;
-      data_gray <= data_pointer_next ^ (data_pointer_next >> 1);
+    end
+  end
+
+  // Keep each word until the reassembly has taken it in stage 1, because a word that waits for a
+  // line is read again. The rx side sees only this pointer, so a slot is reused only once its word
+  // is taken.
+  assign kept_pointer_next = kept_pointer + 1'b1;
+
+  always_ff @(posedge read_clock) begin
+    if (core_reset) begin
+      taken <= 1'b0;
+      kept_pointer <= '0;
+      data_gray <= '0;
+    end else begin
+      taken <= read_valid && !replay;
+      if (taken && !replay) begin
+        kept_pointer <= kept_pointer_next;
+        data_gray <= kept_pointer_next ^ (kept_pointer_next >> 1);
+      end
+    end
+  end
+
+  // Let a word wait for a line only while the FIFO holds fewer than 48 words
+  always_ff @(posedge read_clock) begin
+    if (core_reset) begin
+      room <= 1'b0;
+    end else begin
+      room <= gray_to_binary(write_gray_in_core) - kept_pointer < POINTER_BITS'(48);
     end
   end
 
@@ -251,15 +295,6 @@ module iarb_rx_fifo
   assign empty = !word_stored && !read_pending && !read_valid && (!rx_reset_in_core || rx_reset_age == 3'd7);
 
   // check the pointers
-  function automatic logic [POINTER_BITS-1:0] gray_to_binary(input logic [POINTER_BITS-1:0] gray);
-    logic [POINTER_BITS-1:0] binary;
-    binary[POINTER_BITS-1] = gray[POINTER_BITS-1];
-    for (int i = POINTER_BITS - 2; i >= 0; i--) begin
-      binary[i] = binary[i+1] ^ gray[i];
-    end
-    return binary;
-  endfunction
-
   always @(posedge write_clock) begin
     if (!core_reset_in_rx && write_valid) begin
       no_write_when_full : assert (write_pointer - gray_to_binary(read_gray_in_rx) < POINTER_BITS'(DEPTH));
