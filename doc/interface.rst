@@ -95,12 +95,22 @@ Line buffer exhaustion
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every packet is held in 64-byte lines of a 512-line buffer. When a burst finds no free line, its
-packet is discarded: its lines are freed, nothing of it reaches the NPU bus, and DISCARD_COUNT
-counts it. The channel is then idle. A burst with SOP that finds no free line is dropped and
-counted in DROP_COUNT. XOFF (below) keeps this from happening while the RX layer obeys it and
-the open packets fit in the lines that are free, because an open packet whose channel is
-stopped holds its lines until it completes. A discarded packet is counted in DISCARD_COUNT only,
-not in ERROR_COUNT. This applies to the packets that an rx reset discards too.
+packet is discarded: nothing of it reaches the NPU bus, DISCARD_COUNT counts it, and the channel
+is then idle. A burst with SOP that finds no free line is dropped and counted in DROP_COUNT.
+XOFF (below) keeps this from happening while the RX layer obeys it and the open packets fit in
+the lines that are free, because an open packet whose channel is stopped holds its lines until
+it completes. A discarded packet is counted in DISCARD_COUNT only, not in ERROR_COUNT. This
+applies to the packets that an rx reset discards too.
+
+A discarded packet is granted like any packet of its channel, and its lines are then freed at
+one per clk_core cycle, each taking one cycle of the NPU bus without a word. Without other
+traffic its first line can be allocated again 13 clk_core cycles after the block found no line
+for the burst that discarded it. A burst
+that finds no free line while a discarded packet still holds lines waits for a line instead of
+being discarded or dropped. The block then takes no burst out of its RX FIFO until a line is
+free, or until the FIFO holds 48 bursts, and the bursts behind it wait in the FIFO. A wait
+delays the packets of every channel but loses none of them, so when the other open packets fit
+in the lines that the discard frees, they are delivered whole.
 
 XOFF calendar
 -------------
@@ -148,9 +158,19 @@ data    64 bytes per word, the last word holding the remaining len bytes in its 
 
 Bytes of the last word past the packet's length are undefined. The words of a packet are never
 interleaved with those of another. While packets wait and npu_ready is 1, a word leaves on every
-cycle, across packet boundaries too, with two exceptions. A line that finds no free line in the
-bank that the reader leaves takes the reader's bank for one cycle, and a configuration packet
-leaves once its commands have run, at one command per cycle.
+cycle, across packet boundaries too, except for these empty cycles:
+
+* A line that finds no free line in the bank that the reader leaves takes the reader's bank for
+  one cycle.
+* Each line of a discarded packet takes one cycle.
+* A read of a link entry that is refused, because the entry writes waiting for that link RAM
+  take its port, can cost one cycle for each cycle of refusal.
+* A configuration packet leaves line by line as its commands run. Without contention its first
+  word leaves 24 + max(k, 1) clk_core cycles after the rx_clk edge that takes its EOP burst,
+  where k is the number of commands in its first line, and each later word max(k, 1) + 7 cycles
+  after the word before it, where k counts the commands of that word's line. A line of eight
+  commands therefore takes 15 cycles, and a packet of 64 commands ends 137 cycles after its
+  EOP.
 
 Scheduling
 ----------
@@ -168,7 +188,10 @@ When channel c is granted a packet of L bytes, the packet's lines are n = ceil(L
 where last_tag is the tag that the last granted channel had when it was granted. While this
 update is in flight the channel is still eligible if it has another packet, but it competes
 with its updating flag set, so that it wins only when no eligible channel is without one. Among
-channels with the flag set, the smallest tag wins. A granted channel's new tag competes again within 10
+channels with the flag set, the smallest tag wins. An updating channel competes with the tag in
+its flops, from before its grants still in flight, and last_tag takes the tag that the channel's
+earlier grants leave it. A few backlogged channels of single-line packets are therefore granted
+in runs rather than in turn. A granted channel's new tag competes again within 10
 clk_core cycles.
 
 Tags of channels that have no packet are moved up to last_tag by a sweep that visits 32
@@ -185,11 +208,14 @@ Latency and throughput
 ----------------------
 
 * The block takes one burst per rx_clk cycle on every channel mix while XOFF is obeyed.
-* Without contention and with npu_ready at 1, the first word of a packet leaves within 24
-  clk_core cycles of the rx_clk edge that takes its EOP burst.
+* Without contention and with npu_ready at 1, the first word of a packet on channels 0 to 254
+  leaves within 24 clk_core cycles of the rx_clk edge that takes its EOP burst. Configuration
+  packets take longer (NPU bus).
 * The scheduler makes one grant per clk_core cycle while packets wait, for one channel alone too.
   It grants at most 8 packets ahead of the issue engine, so the shares follow the tag arithmetic
-  while each backlogged channel keeps ungranted packets beyond those.
+  while each backlogged channel keeps ungranted packets beyond those. With npu_ready at 0, at
+  most 8 granted packets wait for the issue engine, which holds the lines of up to 9 more words,
+  so up to 17 single-line packets are granted and not yet sent.
 * A command that reads an INV_WEIGHT takes the scheduler's weight read for one clk_core cycle.
   It can cost one grant, and a channel granted before it may take one cycle more than the 10
   above to compete again.
@@ -198,7 +224,7 @@ Configuration
 -------------
 
 Channel 255 carries configuration packets. Such a packet is buffered and scheduled like any
-other, and is returned on channel 255 with the same length once its commands have run. Each
+other, and is returned on channel 255 with the same length as its commands run. Each
 8-byte group of the packet is one command, little-endian: command k of a line is bits 64k+63 to
 64k of the data. Only whole groups inside the length are commands.
 
@@ -210,7 +236,9 @@ Bits      Field     Meaning
 31:0      data      Write data, or the read result in the reply
 ========  ========  ==============================================================
 
-Commands run in order, so a read sees every earlier write of the same packet. The reply carries
+Commands run in order, so a read sees every earlier write of the same packet. Each line of the
+reply leaves once the commands of that line have run, before the next line's commands run, so a
+command in a later line acts after the earlier lines have left. The reply carries
 each read's result in its data field, and every other bit as it came. A packet marked bad runs no
 command and is returned with npu_err. Configuration packets are answered in the order in which
 they were sent, and their order against other channels' packets is the scheduler's.
@@ -260,13 +288,17 @@ rx_rst_n alone    The rx side stops writing at once and keeps its FIFO pointer, 
                   reads every burst that was already written. The core then discards every open
                   packet and counts it in DISCARD_COUNT. Closed packets are kept and sent. The
                   rx side takes bursts again once its reset has ended and the core reports that
-                  no packet is open.
+                  no packet is open. The core reads the FIFO and closes the open packets of all
+                  256 channels, one per clk_core cycle, so the rx side takes bursts again at
+                  most 400 clk_core cycles after rx_rst_n falls, or within 8 rx_clk cycles
+                  after it rises if it is held longer.
 ================  ===========================================================================
 
 The port takes no burst from the first rx_clk edge of rx_rst_n low, apart from one that was
 already in the port register, and the XOFF flags are all 1 within 6 rx_clk cycles of either
 reset's assertion. npu_valid is 0 from the first clk_core edge of a core reset. You see that the
-block takes bursts again when a calendar word shows a flag at 0.
+block takes bursts again when a calendar word shows a flag at 0. A burst sent from a reset's
+assertion until that calendar word may or may not be taken.
 
 The first burst after the rx side takes bursts again is taken like any other, and a
 configuration packet sent then is answered.
@@ -291,8 +323,10 @@ bench that checks the block from its pins must accept every outcome that is mark
    * - RX bus
      - SOP with EOP on a channel with an open packet
      - Two packets close in one cycle, the open one with an error and then the one-burst packet.
-       When the block cannot take both, which needs several such bursts in a row, the one-burst
-       packet is dropped and counted in DROP_COUNT.
+       Closed packets reach the scheduler through a queue of four that passes one packet per
+       clk_core cycle. Such a burst puts two packets into it and any other burst that closes a
+       packet one, and the one-burst packet is dropped and counted in DROP_COUNT while the queue
+       is full.
    * - RX bus
      - A burst of a channel in the cycles after its XOFF flag is set
      - The burst is taken like any other while a line is free. XOFF only asks the RX layer to

@@ -90,6 +90,8 @@ set supply 0.7
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set report [open $flow_dir/${stage}_ir.txt w]
+set block_share_pct 1.25
+set over {}
 foreach net {VDD VSS} {
   set voltage_file $flow_dir/${stage}_ir_$net.csv
   analyze_power_grid -net $net -voltage_file $voltage_file
@@ -124,6 +126,9 @@ foreach net {VDD VSS} {
     [expr {1e3 * $worst_macro_drop}] {*}$worst_macro]
   puts $line
   puts $report $line
+  if {100.0 * $worst_drop / $supply > $block_share_pct} {
+    lappend over $net
+  }
 
   # Write the tile map, north at the top
   puts $report "ir: $net worst drop in mV per $tile um tile, rows by y and columns by x"
@@ -148,3 +153,10 @@ foreach net {VDD VSS} {
   puts $report $text
 }
 close $report
+
+# Judge against the block's share of the drop limit
+if {[llength $over] > 0} {
+  puts "ir: [join $over {, }] over the block's $block_share_pct% ([expr {10.0 * $block_share_pct * $supply}] mV): FAIL"
+  exit 1
+}
+puts "ir: both rails within the block's $block_share_pct%: PASS"

@@ -14,12 +14,15 @@ set_routing_layers -signal [join $signal_layers -]
 # opened below for the Vt swap alone.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_R}]
 
-# Place globally, driven by timing
+# Place globally, driven by timing and routability
 # Take one timing pass, at 30% overflow, in place of the default two. Each
 # pass buffers the whole netlist, and the second gained about 60 ps of worst
 # slack for three more minutes, which would take make place past CI's time.
+# The routability mode inflates few cells at this density, but it took the
+# clock stage's repair from -43.1 to +0.5 ps (run grt-05).
 set stage_start [clock seconds]
-global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -density 0.55 -pad_left 1 -pad_right 1
+global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -routability_driven \
+  -density 0.55 -pad_left 1 -pad_right 1
 puts "place: global placement took [expr {[clock seconds] - $stage_start}] s"
 
 # Stitch the scan chains by location

@@ -52,4 +52,9 @@ proc read_flow_sdc {} {
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+  # Split wide fanouts in the flow's repairs
+  # A BUFx10 of the channel decode drove 65 loads, and its routed wire
+  # lost 241 ps at SS (run eco-02).
+  set_max_fanout 32 [current_design]
 }

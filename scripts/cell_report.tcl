@@ -41,7 +41,8 @@ proc judge {passed line} {
 
 # Sum standard cells, hold buffers, SLVT cells and macros
 # Fill, decap and tap cells are left out of the cell figures, as sign-off
-# leaves them out. Hold repair names its buffers hold<N>.
+# leaves them out. Hold repair names its buffers hold<N>, and the shift-mode
+# hold stage shift_hold_<N>.
 set cells 0
 set cell_area 0.0
 set hold_area 0.0
@@ -64,7 +65,7 @@ foreach inst [$block getInsts] {
   if {[string match FILLER* $name] || [string match DECAP* $name]} continue
   incr cells
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
+  if {[string match hold* [$inst getName]] || [string match shift_hold_* [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }

@@ -117,12 +117,21 @@ No SOP on an idle channel              Drop, DROP_COUNT
 No SOP on an open packet               New line, append
 144th line without EOP                 Close as bad, TRUNCATE_COUNT and ERROR_COUNT
 rx_err, or not EOP with a byte count   Mark the packet bad
+No free line, a discard still held      Wait, and read the word from the FIFO again
 Append, no free line in either bank    Enqueue the open packet as discarded, DISCARD_COUNT
 SOP, no free line in either bank       Drop, DROP_COUNT (an open packet is enqueued as bad first)
 =====================================  ==========================================================
 
 A bad packet that closes is counted once in ERROR_COUNT. A discarded packet is counted only in
 DISCARD_COUNT.
+
+A burst that needs a line waits when no list offers one and a discarded packet still holds
+lines, because the walk frees them a few cycles later. The reassembly counts the discarded
+packets whose last line is not yet freed (``free_discard_end`` from the issue engine). A waiting
+burst changes nothing in stage 1. It raises ``fifo_replay``, which sends the FIFO's read pointer
+back to the word, and the word in stage 0 is dropped with it. The FIFO reads both again, so the
+burst is decided again four cycles later. The wait ends when a line is free, when the FIFO holds
+48 words (``fifo_room`` at 0), or when an rx reset begins.
 
 Bank and link RAM choice
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,7 +380,13 @@ the next cycle and its request is made in the cycle after the previous data, so 
 gains two lines every two cycles. The start of a packet adds one line without a link read. The
 walk therefore keeps ahead of the reads at one line per cycle, and the
 next packet's first line and first link read start while the current packet's last lines are
-read. A refused link read costs one cycle of lead, which the slots absorb unless they were empty.
+read.
+
+A link read can be refused for as long as the late-write queue of its RAM stays at its drain
+level, many cycles in a row. The read register therefore keeps the walk's tail line, whose entry
+the walk still has to read, until that read has been accepted. Freeing the line earlier would
+drop the entry's queued write, and the reassembly could give the line to another packet before
+the walk reads it. Each cycle that the read register waits costs the NPU bus a cycle.
 
 Read pipeline
 ~~~~~~~~~~~~~

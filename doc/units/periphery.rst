@@ -41,8 +41,16 @@ crosses to the other side through a two-flop synchronizer, so the other side see
 bit change per edge of the pointer's own clock.
 
 The core side reads a word on every cycle in which its read pointer differs from the
-synchronized write pointer. There is no back-pressure, because clk_core is faster than rx_clk and
-the reassembly takes one word per cycle. Macro 8 holds the sideband (bits 575:512) and is read
+synchronized write pointer. There is no back-pressure on the RX bus, because clk_core is faster
+than rx_clk and the reassembly takes one word per cycle. The one exception is a burst that waits
+for the lines of a discarded packet (Buffer manager, section Reassembly). The reassembly
+then raises ``replay`` in stage 1, and the read and data pointers go back to the kept pointer,
+which is the word in stage 1. The words in the read pipeline are dropped and read again. The
+kept pointer advances only when stage 1 takes a word without ``replay``, and its Gray copy is
+the one that the rx side sees, so a slot is written again only after its word has been taken.
+``room`` is 1 while the core sees fewer than 48 words between the synchronized write pointer and
+the kept pointer. A burst waits only while ``room`` is 1, so the FIFO stays 16 words short of
+full, and the XOFF loop's 64 FIFO words still bound it. Macro 8 holds the sideband (bits 575:512) and is read
 first. Its output is registered in ``read_sideband`` in the cycle after the read, because the
 macro does not hold it any longer. The eight data macros are read two cycles after it, at the
 edge that ends the cycle of ``read_valid``, from a data pointer of their own. Their output is
@@ -61,12 +69,14 @@ core edge 3                  The sideband macro is read, the read pointer advanc
 core edge 4                  read_sideband and read_valid are loaded. The reassembly takes the
                              sideband.
 core edge 5                  The data macros are read and the data pointer advances.
-core edge 6                  The reassembly loads ``write_data`` from the data macros.
+core edge 6                  The reassembly loads ``write_data`` from the data macros, and the
+                             kept pointer advances unless the burst waits.
 ===========================  ==================================================================
 
 The read_sideband register sits behind a clock gate enabled by read_pending, which is decided a
-cycle earlier. The FIFO never fills in operation, because the core drains it faster than the RX
-bus fills it.
+cycle earlier. Outside a wait the FIFO holds only the words in flight, because the core drains it
+faster than the RX bus fills it. After a wait it drains by about one word in 18 core cycles at a
+full RX bus.
 
 The path from a data macro to ``write_data`` is therefore a macro read to the next flop in the
 budgets of the plan, and the wire from the FIFO columns at the west edge to the register must fit
