@@ -163,7 +163,7 @@ Flops and scan flops are LVT, and the clock gates RVT. Synthesis maps logic to L
 abc's sizing take SLVT cells where its own critical paths need them. Placement then swaps the
 cells of paths that still fail to SLVT, and the setup repairs after the clock trees and at global
 route may use SLVT too. The slew, capacitance and hold repairs of placement, the clock stage and
-routing are kept off SLVT, but the shift-mode hold repair does not bar it yet. SLVT must stay at
+routing are kept off SLVT, and so is the shift-mode hold repair. SLVT must stay at
 or below 35% of cells, and the cell report checks this. At global route it is 2.9% (run grt-04).
 
 Scheduled skew

@@ -51,17 +51,13 @@ foreach inst [$block getInsts] {
 
 # Repair with the routed parasitics
 # The old cells are locked, so that legalization moves only new and
-# resized cells and the rest of the routing holds.
-# Setup is repaired here only when it misses by less than 100 ps, as at
-# global route: a larger miss is logic depth, and repair on the routed
-# database at this size runs for hours without recovering it.
+# resized cells and the rest of the routing holds. Setup is repaired at any
+# miss, because routing can stretch a wide net far beyond its global-route
+# estimate (154.9 ps lost on the channel decode in run eco-02), and the
+# passes are capped so that the stage ends within about an hour.
 global_route -start_incremental
-if {$setup > -100.0} {
-  repair_timing -setup -hold -setup_margin 0 -hold_margin 10 -skip_last_gasp
-} else {
-  puts [format "eco: setup misses by %.1f ps, beyond 100 ps: hold repair only" $setup]
-  repair_timing -hold -hold_margin 10
-}
+repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 20
+repair_timing -hold -hold_margin 10
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
