@@ -122,6 +122,8 @@ module iarb_tb #(
   longint stop_at[CHANNELS];
   bit in_active[CHANNELS];
   bit driver_open[CHANNELS];
+  int driver_sent[CHANNELS];
+  int driver_left[CHANNELS];
   bit no_generate[CHANNELS];
   int active[$];
   int driver_open_count = 0;
@@ -133,6 +135,14 @@ module iarb_tb #(
   int priority_chan = -1;
   longint last_burst_rx_cycle = 0;
   logic [511:0] config_line[int];
+
+  // RX layer hold-back on the lines held
+  int hold_floor = 0;
+  int hold_ceiling = 0;
+  int hold_limit = 0;
+  bit holding = 1'b0;
+  longint hold_rx_cycles = 0;
+  longint hold_count = 0;
 
   // Traffic generator
   bit gen_enabled = 1'b0;
@@ -151,6 +161,8 @@ module iarb_tb #(
   bit track_vanish[CHANNELS];
   int track_window[CHANNELS];
   bit vanish_mode = 1'b0;
+  int discard_chan = -1;
+  int discard_seq = -1;
   expected_t expected[CHANNELS][$];
   closure_t closed_order[$];
   bit delivered_ids[int];
@@ -308,6 +320,8 @@ module iarb_tb #(
       stop_at[chan] = 0;
       in_active[chan] = 1'b0;
       driver_open[chan] = 1'b0;
+      driver_sent[chan] = 0;
+      driver_left[chan] = 0;
       no_generate[chan] = 1'b0;
       track_open[chan] = 1'b0;
       track_first_seq[chan] = 0;
@@ -400,6 +414,13 @@ module iarb_tb #(
       track_window[chan] = 0;
     end else if (!track_open[chan]) begin
       exp_drop++;
+      return;
+    end else if (chan == discard_chan && burst.seq == discard_seq) begin
+      // The run has filled every line, so this burst discards its packet
+      exp_discard++;
+      lines_in -= longint'(track_lines[chan]);
+      track_open[chan] = 1'b0;
+      discard_chan = -1;
       return;
     end
     track_lines[chan]++;
@@ -620,6 +641,56 @@ module iarb_tb #(
     end
   endfunction
 
+  function automatic int bursts_to_eop(int chan);
+    foreach (pending[chan][index]) begin
+      if (pending[chan][index].eop) begin
+        return index + 1;
+      end
+    end
+    return pending[chan].size();
+  endfunction
+
+  // Check that, after one more burst of chan, every open packet can still finish without the lines held
+  // passing the hold floor. Closed packets leave with npu_ready at 1, so the packets with the fewest
+  // bursts left finish first and each returns its lines.
+  function automatic bit open_packets_fit(int chan);
+    int left[$];
+    int written[$];
+    int order[$];
+    int other;
+    int other_left;
+    int other_written;
+    int room;
+    room = hold_floor;
+    foreach (active[index]) begin
+      other = active[index];
+      other_left = driver_open[other] ? driver_left[other] : 0;
+      other_written = driver_open[other] ? driver_sent[other] : 0;
+      if (other == chan) begin
+        if (pending[chan][0].sop) begin
+          other_left = bursts_to_eop(chan);
+          other_written = 0;
+        end
+        other_left--;
+        other_written++;
+      end
+      if (other_left > 0) begin
+        left.push_back(other_left);
+        written.push_back(other_written);
+        order.push_back(order.size());
+        room -= other_written;
+      end
+    end
+    order.sort() with (left[item]);
+    foreach (order[index]) begin
+      if (left[order[index]] > room) begin
+        return 1'b0;
+      end
+      room += written[order[index]];
+    end
+    return 1'b1;
+  endfunction
+
   // Pick the channel of the next burst
   function automatic int pick_channel();
     int count;
@@ -629,6 +700,22 @@ module iarb_tb #(
     burst_t head;
     if (priority_chan >= 0 && pending[priority_chan].size() > 0 && may_send(priority_chan)) begin
       return priority_chan;
+    end
+
+    // Send nothing while the lines held reach the limit, and draw a new limit on resuming
+    if (hold_limit > 0) begin
+      if (lines_in - lines_out >= longint'(hold_limit)) begin
+        if (!holding) begin
+          hold_count++;
+        end
+        holding = 1'b1;
+        hold_rx_cycles++;
+        return -1;
+      end
+      if (holding) begin
+        holding = 1'b0;
+        hold_limit = $urandom_range(hold_ceiling, hold_floor);
+      end
     end
     count = active.size();
     if (count == 0) begin
@@ -647,6 +734,9 @@ module iarb_tb #(
         continue;
       end
       if (head.sop && !head.eop && !driver_open[chan] && driver_open_count >= max_open) begin
+        continue;
+      end
+      if (hold_limit > 0 && !open_packets_fit(chan)) begin
         continue;
       end
       pick_pointer = index + 1;
@@ -713,6 +803,12 @@ module iarb_tb #(
             priority_chan = -1;
           end
         end
+        if (burst.sop) begin
+          driver_sent[chan] = 0;
+          driver_left[chan] = burst.eop ? 1 : bursts_to_eop(chan) + 1;
+        end
+        driver_sent[chan]++;
+        driver_left[chan]--;
         if (burst.sop && !burst.eop && !driver_open[chan]) begin
           driver_open[chan] = 1'b1;
           driver_open_count++;
@@ -1332,6 +1428,8 @@ module iarb_tb #(
     reaction_random = 1'b0;
     pick_mode = PICK_RANDOM;
     vanish_mode = 1'b0;
+    hold_limit = 0;
+    discard_chan = -1;
     for (int chan = 0; chan < CHANNELS; chan++) begin
       no_generate[chan] = 1'b0;
     end
@@ -1575,6 +1673,9 @@ module iarb_tb #(
   endtask
 
   task automatic run_banks();
+    int full_buffer_rounds;
+    full_buffer_rounds = 6;
+    void'($value$plusargs("full_buffer_rounds=%d", full_buffer_rounds));
     traffic_defaults();
     note("256 single-line packets after reset with npu_ready low, then second packets");
     ready_mode = READY_LOW;
@@ -1634,7 +1735,65 @@ module iarb_tb #(
 
     walk_phase(64, 4, "walk_64_npu_words_per_kcycle");
     walk_phase(255, 2, "walk_255_npu_words_per_kcycle");
+    full_buffer_phase(full_buffer_rounds);
     audit("banks");
+  endtask
+
+  // Long packets on 16 channels with XOFF out of the way and the buffer held full by the RX layer.
+  // Start every round from an empty buffer with one packet of 144 lines per channel. Continuous
+  // traffic, or shorter packets, let the link queues fill to their drain level far less often.
+  task automatic full_buffer_phase(int rounds);
+    logic [63:0] commands[$];
+    int channels[$];
+    longint busiest;
+    traffic_defaults();
+    ready_mode = READY_HIGH;
+    note("full buffer: RESERVE 0 and XOFF_THRESHOLD 255 on channels 0 to 254");
+    commands.push_back(command(OP_WRITE, RESERVE_ADDRESS, 0));
+    for (int chan = 0; chan < CONFIG_CHANNEL; chan++) begin
+      commands.push_back(command(OP_WRITE, XOFF_THRESHOLD_BASE + chan, 255));
+    end
+    config_access(commands);
+
+    // Take one channel per group, so that the grants spread over the scheduler
+    for (int group = 0; group < 16; group++) begin
+      channels.push_back(16 * group + (7 * group) % 16);
+    end
+    hold_floor = 505;
+    hold_ceiling = 511;
+    hold_count = 0;
+    hold_rx_cycles = 0;
+    busiest = 0;
+    for (int round = 0; round < rounds; round++) begin
+      note($sformatf("full buffer: round %0d of %0d, one packet of 9,153 to 9,216 bytes on each of 16 channels", round + 1,
+                     rounds));
+      hold_limit = $urandom_range(hold_ceiling, hold_floor);
+      foreach (channels[index]) begin
+        queue_packet(channels[index], MAX_PACKET_BYTES - $urandom_range(LINE_BYTES - 1, 0));
+      end
+      for (int cycle = 0; cycle < 20000 && active.size() > 0; cycle++) begin
+        @(posedge clk_core);
+        if (lines_in - lines_out > busiest) begin
+          busiest = lines_in - lines_out;
+        end
+      end
+      wait_sent(1);
+      hold_limit = 0;
+      wait_drained();
+    end
+    note($sformatf("full buffer: the RX layer held back %0d times for %0d rx_clk cycles, at most %0d lines held",
+                   hold_count, hold_rx_cycles, busiest));
+    if (busiest < hold_floor) begin
+      fail($sformatf("the RX layer reached only %0d lines held", busiest));
+    end
+
+    note("full buffer: RESERVE and XOFF_THRESHOLD back to their reset values");
+    commands.delete();
+    commands.push_back(command(OP_WRITE, RESERVE_ADDRESS, DEFAULT_RESERVE));
+    for (int chan = 0; chan < CONFIG_CHANNEL; chan++) begin
+      commands.push_back(command(OP_WRITE, XOFF_THRESHOLD_BASE + chan, DEFAULT_XOFF_THRESHOLD));
+    end
+    config_access(commands);
   endtask
 
   // XOFF thresholds, reserve and exhaustion
@@ -1735,6 +1894,44 @@ module iarb_tb #(
     queue_packet(150, 500);
     queue_packet(157, 64);
     audit("exhaustion");
+    interleaved_exhaustion(5);
+  endtask
+
+  // Four jumbo packets interleaved burst by burst hold all 512 lines after 128 bursts each, with
+  // every flag at 0, because each channel has an open packet and no closed packet waits. The 129th
+  // burst of the first channel then finds no line, its packet is discarded and its last 15 bursts
+  // are dropped. The other three must wait for its lines and complete.
+  task automatic interleaved_exhaustion(int rounds);
+    int channels[4] = '{170, 171, 172, 173};
+    int order[$];
+    traffic_defaults();
+    ready_mode = READY_HIGH;
+    pick_mode = PICK_ROUND_ROBIN;
+
+    // Leave the gap check off, so that a lost packet shows as such and not as an empty bus
+    bubble_check = 1'b0;
+    for (int round = 0; round < rounds; round++) begin
+      order.delete();
+      for (int index = 0; index < 4; index++) begin
+        order.push_back(channels[(round + index) % 4]);
+      end
+      note($sformatf("buffer exhaustion round %0d of %0d: jumbo packets of channels %0d, %0d, %0d and %0d in turn",
+                     round + 1, rounds, order[0], order[1], order[2], order[3]));
+      discard_chan = order[0];
+      discard_seq = queue_seq[order[0]] + BUFFER_LINES / 4;
+      pick_pointer = 0;
+      foreach (order[index]) begin
+        queue_packet(order[index], MAX_PACKET_BYTES);
+      end
+
+      // Fail soon when a packet is lost, rather than at the usual limit
+      wait_drained(3000);
+      if (discard_chan >= 0) begin
+        fail($sformatf("round %0d: burst %0d of channel %0d was never taken", round + 1, discard_seq, discard_chan));
+      end
+      audit($sformatf("exhaustion round %0d", round + 1));
+    end
+    bubble_check = 1'b1;
   endtask
 
   // Error cases and bad packets behind good ones
