@@ -193,6 +193,9 @@ Left out
   way, so both see the same head. The walk reads a pair entry in the cycle of its own line, while
   the RTL must read it a line ahead, because next_read_bank comes from a register a cycle before
   the read. Both see the same posts, since all pair entries of a packet are posted by its EOP.
+  The model frees a line in the step whose read of its entry is served. In the RTL the read and
+  the free happen in different units and cycles, and the read register holds the walk's tail line
+  until that read has been accepted, which keeps the model's order.
 * A sixth line. With the head macros split, the model with 3 lines in each bank was stopped at
   600 seconds on 2 threads after 3,360,000 states, so bank 0 now has 2 lines. The traces of
   findings 2 and 3 use at most 1 line of one bank and 3 of the other, and their variants below
