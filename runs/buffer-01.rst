@@ -30,14 +30,14 @@ On the RTL of commit 6d024df::
    BENCH FAIL xoff: 3 packets never left, first on channel 171: burst 0, 9216 bytes, closed at 13925981 ps
 
 On the RTL of commit 601c215, every run passes, ``signoff run --only bench`` passes its 17 items,
-and both new cases pass on seeds 1 to 24.
+and both new cases pass on seeds 1 to 24. In each of the five exhaustion rounds the counters rise
+by exactly one discard and 15 drops, and the other three packets leave whole.
 
 =====================================  ==================  ===================
 Run or figure                          6d024df             601c215
 =====================================  ==================  ===================
 banks, full-buffer rounds (seed 1)     fails in round 3    pass, 32,622 cycles
 xoff, exhaustion of finding 1          3 packets lost      pass, 21,206 cycles
-  DISCARD_COUNT and DROP_COUNT a round 4 and 60            1 and 15
 workload figures                       1000, 1000, 1000    1000, 1000, 1000
 eop_latency_cycles, tag_loop_cycles    19, 7               19, 7
 =====================================  ==================  ===================
