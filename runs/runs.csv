@@ -60,3 +60,4 @@ grt-05,2026-12-25,accd4b9,global route (trial),-1.0,-2.0,,,,11.6,0,,,
 grt-06,2026-12-26,c6bcf29,global route (trial; stopped before repair),-373.5,-270555.6,,,,-143.0,0,,,
 eco-02,2026-12-26,483b399,eco on the routed database (routing unfinished),-154.9,-33705.5,,,,-6.9,,0,,
 buffer-01,2026-12-26,601c215,RTL and bench (line-buffer repair),,,,,,,,,,
+mutants-06,2026-12-26,9a865df,function checks (bench, coverage, mutants),,,,,,,,,,
