@@ -61,3 +61,4 @@ grt-06,2026-12-26,c6bcf29,global route (trial; stopped before repair),-373.5,-27
 eco-02,2026-12-26,483b399,eco on the routed database (routing unfinished),-154.9,-33705.5,,,,-6.9,,0,,
 buffer-01,2026-12-26,601c215,RTL and bench (line-buffer repair),,,,,,,,,,
 mutants-06,2026-12-26,9a865df,function checks (bench, coverage, mutants),,,,,,,,,,
+grt-07,2026-12-26,27a3cd0,global route,-0.9,-1.8,,,,13.8,0,,28916,206283

@@ -57,12 +57,12 @@ flow stood, and none of them is a result of the frozen design.
 | Hold buffers | at most 10% of cell area | 1.8% (7,116 cells) at global route; 1.6% before the freeze | cell report, run grt-04 (commit 874002a); run route-09 |
 | Idle power | at most 15% of full load | 35.5% on the global-route database, almost all clock and clocked registers (open); 36.5% with the designed trees on an earlier placement, where the clock pins of the 5,629 ungated registers alone draw 16.5% (open); 23.8% with six more RTL gates on branch gating, not merged; 5.9% on the placed frozen netlist without trees; 54.6% before the freeze | power ratio, runs power-02 (commit 874002a), tree-01, gating-02 (commit badb052) and gate-04; run route-09 |
 | SLVT cells | at most 35% | 2.9% (5,987 cells) at global route; 0.7% after placement | cell report, runs grt-04 and gate-04 |
-| Static IR drop | 2% per rail | estimate on the placed frozen netlist with the new grid: VDD 13.5 mV (1.93%), VSS 11.6 mV (1.66%) at 156 mW, and 7.5 and 8.3 mV with sign-off's macro load; not measured on a routed database or by the sign-off ir check (open); 9.03% and 8.60% before the freeze on a layout with shorts | flow/ir.tcl, run pdn-01 (commit af412f3); sign-off ir, run signoff-03 |
+| Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | estimate on the placed netlist of commit af412f3 with the current grid: VDD 13.5 mV (1.93%), VSS 11.6 mV (1.66%) at 156 mW, and 7.5 and 8.3 mV with sign-off's macro load, over the block's share (open); not measured on a routed database or by the sign-off ir check | flow/ir.tcl, run pdn-01 (commit af412f3) |
 | Global and detailed routing | no overflow, no violation | global route of the frozen netlist: 0 overflow, M3 the fullest layer at 57%, setup -129.9 ps and hold -4.9 ps before repair, -21.3 ps and +12.9 ps after it; detailed routing of it ends with 0 violations after 36 router passes (6 h 33 min), from 116,558 after the first, its last markers at one end of the dequeue register-file column; sign-off's routing check not yet run on it; 96,258 router violations after one iteration before the freeze | runs grt-03 (commit 49d8761), grt-04 (commit 874002a) and route-13 (commit 85fa12e); run route-09 |
 | Cells | the size check allows 280,000 | 1.6398e5 after synthesis, passes | sign-off size, run gate-04 |
 | Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | sign-off goals with the placement check, make goals on commit 74e7ab2 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20; survivors 27 (a link-queue slot that no run fills) and 99 (a reset value that changes no output, not proved) and a third, 109, that changes only which link RAM a reopened packet takes | sign-off mutants, run mutants-05 (commit 4d13893) |
-| Coverage, lines and branches | 90% each | 99.78% of lines (1,373 of 1,376), 98.59% of branches (490 of 497), no exclusions | sign-off coverage, the same run |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20; survivors 27 (a link-queue slot that no run fills) and 100 (a reset value that changes no output, not proved) | sign-off mutants, run mutants-06 (commit 9a865df) |
+| Coverage, lines and branches | 90% each | 100.0% of lines, 99.4% of branches, no exclusions | sign-off coverage, the same run |
 | Gate-level bench and equivalence | pass on the synthesized and final netlists | gatesim, equiv, rtl and structure pass on the placed frozen netlist; not run on a final netlist of it | sign-off gatesim, equiv and rtl, run netlist-01 (commit e4b6f48) |
 | Scan shift | every chain, balanced within 10% | 16 chains of 1,733 to 1,734 flops shift on the global-route netlist of the frozen RTL; no final netlist yet | scan shift, run grt-04 (commit 874002a) |
 | Utilization | 52% | 52.1% of the core at floorplan, 59.2% after placement, 61.3% at global route | floorplan stage and cell report, runs gate-04 and grt-04 |
