@@ -265,6 +265,11 @@ scan_clk met, and 1.6398e5 cells in the sign-off size check (run gate-04). From 
 change needs a reason from a report, a review row or a failing test, and is recorded with it in
 ``runs/``. The bench and its runs may grow after the freeze.
 
+One change has been made since, at commit 601c215: the read register keeps the walk's tail line
+until its link read is accepted, and a burst that finds no line waits for the lines of a
+discarded packet (run buffer-01). Two bench cases lost or corrupted packets without it. The
+repaired netlist has 164,290 cells and fills 52.1% of the core (run grt-07).
+
 This is the second freeze. The first, at commit 5750f94, was followed by changes that each had a
 run behind it: the last line's link RAM (run links-01), the size cuts (run size-03), the shorter
 dequeue, tag update and link queue paths (run paths-01), 20-slot link queues and registered line
