@@ -63,3 +63,12 @@ and two offsets miss their tolerance by 1 and 3 ps. The column's north-west end 
 before, so detailed routing of this database is expected to take about as long as run route-13,
 and it was not started. Stage times: placement 1,332 s, clock tree 445 s, clock-stage repair
 1,891 s, shift hold 218 s, global route and repair 2,364 s.
+
+Scan shift
+----------
+
+``scripts/scan_shift.sh build/flow/grt.odb`` shifted a pattern through every chain of this
+database's netlist::
+
+   scan: chains of 1734 to 1735 flops, 0.0% apart, limit 10.0%
+   SCAN PASS

@@ -6,4 +6,4 @@ the grt repair) went to detailed routing at the flow's defaults, at eight thread
 
    make route THREADS=8 BACKEND_THREADS=8 ROUTE_THREADS=8
 
-The run started at 12:37 UTC on 2026-12-26.
+The run started at 12:12 UTC on 2026-12-26.

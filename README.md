@@ -66,7 +66,7 @@ the repaired design.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20; survivors 27 (a link-queue slot that no run fills) and 100 (a reset value that changes no output, not proved) | sign-off mutants, run mutants-06 (commit 9a865df) |
 | Coverage, lines and branches | 90% each | 100.0% of lines, 99.4% of branches, no exclusions | sign-off coverage, the same run |
 | Gate-level bench and equivalence | pass on the synthesized and final netlists | not run on the repaired netlist; gatesim, equiv, rtl and structure passed on the placed frozen netlist | sign-off gatesim, equiv and rtl, run netlist-01 (commit e4b6f48) |
-| Scan shift | every chain, balanced within 10% | not run on the repaired netlist; 16 chains of 1,733 to 1,734 flops shift on the global-route netlist of the frozen RTL | scan shift, run grt-04 (commit 874002a) |
+| Scan shift | every chain, balanced within 10% | 16 chains of 1,734 to 1,735 flops shift on the global-route netlist of the repaired RTL; no final netlist yet | scan shift, run grt-07 (commit 27a3cd0) |
 | Utilization | 52% | 52.1% of the core at floorplan, 61.1% at global route | floorplan stage and cell report, run grt-07 |
 
 Open items with their figures stand in `signoff/pending`, and the runs behind every figure in `runs/`.
