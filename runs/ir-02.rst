@@ -35,6 +35,7 @@ Grid                                  VDD             VSS             Worst plac
 As built (commit 27a3cd0)             23.89 mV        21.77 mV        FIFO east side
 A: macro grids without a halo         23.89 mV        21.76 mV        FIFO east side
 B: a second M5 pair at half pitch     11.80 mV        13.08 mV        line buffer NE
+C: one M5 pair beside each halo       14.54 mV        18.56 mV        FIFO east side
 ====================================  ==============  ==============  =================
 
 Result
@@ -43,7 +44,9 @@ Result
 The estimate is well above the 13.5 mV of run pdn-01, which was made on a placed database
 without clock trees, and above the 14 mV of the whole 2% limit. The drop gathers where the clock
 tree puts its macro and trunk buffers beside a macro's halo, and the core grid has no strap
-there. Grid B
+there. Grid C adds
+12 pairs, one just outside the halo on each free side of every macro, and leaves the VSS peak
+beside the FIFO almost as it was, which was not traced further. Grid B
 halves the worst drop, but it is still over the block's share, and its extra via stacks take M3
 and M4 tracks in the tag logic's crowded tiles (run grt-08). A run of grid B through global route
 was started to measure that. Sign-off's ir check has not read this netlist.
