@@ -72,3 +72,17 @@ database's netlist::
 
    scan: chains of 1734 to 1735 flops, 0.0% apart, limit 10.0%
    SCAN PASS
+
+Power ratio
+-----------
+
+``scripts/power_ratio.sh build/flow/grt.odb`` at three threads simulated the netlist of this
+database over the bench's idle and workload windows and read its power at TT::
+
+   power: idle total 93.047 mW, macros 78.725 mW, pads 0.000 mW, standard cells 14.322 mW
+   power: workload total 118.210 mW, macros 78.794 mW, pads 0.000 mW, standard cells 39.416 mW
+   power-ratio: idle is 36.3% of full load, limit 15%
+   power-ratio: FAIL
+
+This is the figure of the frozen netlist (35.5%, run power-02) within a point, since the repair
+added no clock gate.

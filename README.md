@@ -57,7 +57,7 @@ the repaired design.
 | Insertion delay at SS | 350 ps | clk_core 412 ps, rx_clk 292 ps on the repaired netlist with placement parasitics (open); 380 ps on the frozen netlist (run cts-03); 589 and 435 ps before the freeze | clock report on the global-route database, run grt-07; run route-09 |
 | Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew clk_core 35 ps, rx_clk 34 ps at SS; line_buffer_read off by 18 ps at FF and tag_stage_one by 16 ps at SS, the rest within 15 ps (open) | clock report, run grt-07 |
 | Hold buffers | at most 10% of cell area | 2.6% (10,318 cells, shift-mode hold buffers included) at global route | cell report, run grt-07 |
-| Idle power | at most 15% of full load | not run on the repaired netlist; 35.5% on the frozen netlist's global-route database, almost all clock and clocked registers (open); 36.5% with the designed trees on an earlier placement, where the clock pins of the 5,629 ungated registers alone draw 16.5% (open); 23.8% with six more RTL gates on branch gating, not merged; 5.9% on the placed frozen netlist without trees; 54.6% before the freeze | power ratio, runs power-02 (commit 874002a), tree-01, gating-02 (commit badb052) and gate-04; run route-09 |
+| Idle power | at most 15% of full load | 36.3% on the repaired netlist's global-route database (idle 14.3 mW, full load 39.4 mW of standard cells) (open); 35.5% on the frozen netlist's global-route database, almost all clock and clocked registers (open); 36.5% with the designed trees on an earlier placement, where the clock pins of the 5,629 ungated registers alone draw 16.5% (open); 23.8% with six more RTL gates on branch gating, not merged; 5.9% on the placed frozen netlist without trees; 54.6% before the freeze | power ratio, runs grt-07, power-02 (commit 874002a), tree-01, gating-02 (commit badb052) and gate-04; run route-09 |
 | SLVT cells | at most 35% | 2.8% (5,734 cells) at global route | cell report, run grt-07 |
 | Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | flow estimate after the clock stage: VDD 23.9 mV (3.41%), VSS 21.8 mV (3.11%) at 164.6 mW, at clock buffers beside the rx FIFO where the core grid has no M5 pair; 11.8 and 13.1 mV with a second M5 pair at half pitch, not adopted (open); not measured by the sign-off ir check | flow/ir.tcl, run ir-02 (commit 27a3cd0) |
 | Global and detailed routing | no overflow, no violation | repaired netlist: global route with 0 overflow, M3 the fullest layer at 58%, setup -76.3 ps before repair; detailed routing of six iterations started (run route-14); frozen netlist: detailed routing ended with 0 violations after 36 router passes (6 h 33 min), its last markers in the tag logic beside the dequeue register-file column; 96,258 router violations after one iteration before the freeze | runs grt-07, route-14 and route-13 (commit 85fa12e); run route-09 |
