@@ -2,13 +2,6 @@ include = "signoff/iarb.limits.toml"
 design = "design.json"
 patience = 4
 
-# Hold the static drop to the block's share of the 2% limit, since the chip's
-# grid above M9 adds its own drop. A [limits] entry cannot set a bar that the
-# included limits file sets already, so a goal on the ir check's figure does.
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.25
-
 # The goals step of CI reads the placed database (-D odb=...), which gives the die area
 [vars]
 odb = "build/flow/final.odb"

@@ -59,7 +59,7 @@ the repaired design.
 | Hold buffers | at most 10% of cell area | 2.6% (10,318 cells, shift-mode hold buffers included) at global route | cell report, run grt-07 |
 | Idle power | at most 15% of full load | 36.3% on the repaired netlist's global-route database (idle 14.3 mW, full load 39.4 mW of standard cells) (open); 35.5% on the frozen netlist's global-route database, almost all clock and clocked registers (open); 36.5% with the designed trees on an earlier placement, where the clock pins of the 5,629 ungated registers alone draw 16.5% (open); 23.8% with six more RTL gates on branch gating, not merged; 5.9% on the placed frozen netlist without trees; 54.6% before the freeze | power ratio, runs grt-07, power-02 (commit 874002a), tree-01, gating-02 (commit badb052) and gate-04; run route-09 |
 | SLVT cells | at most 35% | 2.8% (5,734 cells) at global route | cell report, run grt-07 |
-| Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | flow estimate after the clock stage: VDD 23.9 mV (3.41%), VSS 21.8 mV (3.11%) at 164.6 mW, at clock buffers beside the rx FIFO where the core grid has no M5 pair; 11.8 and 13.1 mV with a second M5 pair at half pitch, not adopted (open); not measured by the sign-off ir check | flow/ir.tcl, run ir-02 (commit 27a3cd0) |
+| Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | flow estimate after the clock stage: VDD 23.9 mV (3.41%), VSS 21.8 mV (3.11%) at 164.6 mW, at clock buffers beside the rx FIFO where the core grid has no M5 pair; 11.8 and 13.1 mV with a second M5 pair at half pitch, not adopted (open); not measured by the sign-off ir check | flow/ir.tcl (`make ir`), run ir-02 (commit 27a3cd0); sign-off cannot hold the 1.25% share, see below |
 | Global and detailed routing | no overflow, no violation | repaired netlist: global route with 0 overflow, M3 the fullest layer at 58%, setup -76.3 ps before repair; detailed routing of six iterations started (run route-14); frozen netlist: detailed routing ended with 0 violations after 36 router passes (6 h 33 min), its last markers in the tag logic beside the dequeue register-file column; 96,258 router violations after one iteration before the freeze | runs grt-07, route-14 and route-13 (commit 85fa12e); run route-09 |
 | Cells | the size check allows 280,000 | 164,290 after synthesis of the repaired RTL | synthesis, run grt-07; sign-off size passed on the frozen netlist's 163,999 (run gate-04) |
 | Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | sign-off goals with the placement check, make goals on commit 74e7ab2 |
@@ -107,7 +107,11 @@ writes after iteration N by rule, macro and tile. Pass the same settings to ever
 later make command, since they are part of the stages' stamps.
 
 The tools are the machine's Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
-pytest, and the `signoff` command, which is the project's sign-off: only SIGNOFF PASS is signed off. The ASAP7
+pytest, and the `signoff` command, which is the project's sign-off: only SIGNOFF PASS is signed off. Sign-off's ir
+check holds each rail to the specification's 2%, but it cannot hold the block to its 1.25% share: `signoff
+validate` refuses a tighter `ir_drop_pct` in `[limits]` beside the locked limits file, and a goal on the figure
+fails every partial run that does not measure it. `make ir` judges the flow's own estimate against 8.75 mV in
+its place, and the pending row ir-block-share keeps the item open. The ASAP7
 platform is read from `$FLOW_HOME/platforms/asap7`, and `build/` may be a link to a folder elsewhere.
 
 ## Hand-off
