@@ -29,7 +29,7 @@ What the tool said
    Total number of vias = 2827461.
    flow: route took 5165 s
 
-The peak was 31.5 GB. ``make route-markers`` on the markers of iteration 5 puts 63 of the 72 in
+The peak was 31.5 GB. ``make route-markers`` on the markers of iteration 5 puts 64 of the 72 in
 the tag logic's tiles at x = 110 to 130 um, y = 170 to 240 um, the tiles that the guide fill of
 run grt-07 named, with M3 the layer of 35 of them::
 
