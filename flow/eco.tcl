@@ -54,9 +54,15 @@ foreach inst [$block getInsts] {
 # resized cells and the rest of the routing holds. Setup is repaired at any
 # miss, because routing can stretch a wide net far beyond its global-route
 # estimate (154.9 ps lost on the channel decode in run eco-02), and the
-# passes are capped so that the stage ends within about an hour.
+# passes are capped so that the stage ends within about an hour. Setup
+# repair only sizes, swaps pins and swaps to SLVT: its rebuffering stops
+# with RSZ-0074 on nets whose global route the detailed routing replaced
+# (run eco-03).
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 20
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -max_passes 20
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10
 set changed {}
 set locked {}
