@@ -93,6 +93,32 @@ foreach inst $changed {
     }
   }
 }
+
+# Drop the wires of the pins beside each changed cell too
+# A resized or new cell can cover the access point of a neighbour's pin,
+# and the router then stops with DRT-1231 on a net that was not touched.
+set reach [ord::microns_to_dbu 1.0]
+set changed_rows {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  dict lappend changed_rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {![dict exists $changed_rows [$box yMin]]} continue
+  foreach span [dict get $changed_rows [$box yMin]] {
+    if {[$box xMin] < [lindex $span 1] && [lindex $span 0] < [$box xMax]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

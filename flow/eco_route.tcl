@@ -10,10 +10,38 @@ set_routing_layers -signal [join $signal_layers -] -clock M4-M7
 # the repair destroyed. It also clears the violations that a route ended
 # early (DRT_END_ITER) left, so it runs even when the repair changed nothing.
 set stage_start [clock seconds]
-detailed_route \
-  -output_drc $flow_dir/eco_drc.rpt \
-  -drc_report_iter_step 1 \
-  -verbose 1
+proc route_in_detail {flow_dir} {
+  detailed_route \
+    -output_drc $flow_dir/eco_drc.rpt \
+    -drc_report_iter_step 1 \
+    -verbose 1
+}
+
+# Drop the wires of a net whose pin lost its access point, and route again
+# The legalized repair cells can cover the access point of an untouched
+# neighbour's pin, and the router then stops with DRT-1231 on that pin.
+set attempts 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {route_in_detail $flow_dir} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {![regexp {Pin (\S+) does not have access point} $log -> pin_name] || [incr attempts] > 10} {
+    error "eco: detailed route failed: $message"
+  }
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin_name]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: detailed route failed on $pin_name, whose net cannot be found"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $pin_name had no access point, rerouting its net [$net getName] (attempt $attempts)"
+}
 puts "eco: detailed route took [expr {[clock seconds] - $stage_start}] s"
 puts "eco: [drt::detailed_route_num_drvs] routing violations"
 global_connect
