@@ -15,8 +15,11 @@ repaired netlist of 164,290 cells fills 52.1% of its core.
 The repaired netlist has been placed with routability-driven global placement, given clock trees and
 globally routed (run grt-07): global routing has no overflow and misses setup by 0.9 ps after its repair, the
 clk_core tree reaches 412 ps at SS against the 350 ps target, and the flow's drop estimate after the clock
-stage is 23.9 mV against the block's 8.75 mV (run ir-02). Its detailed routing was started for six
-iterations, after which the ECO stage's router would go on from its wires (run route-14). The last layout to reach detailed routing is that of the frozen netlist: it routed
+stage is 23.9 mV against the block's 8.75 mV (run ir-02). Six iterations of detailed routing left 72
+violations in 84 minutes (run route-14), where the frozen netlist's route needed six and a half hours in all.
+Extracted, that database misses setup by 98.4 ps at SS, and the ECO stage's sizing and SLVT swaps take it
+to -29.0 ps (run eco-03). The ECO stage's router, which goes on from the route's wires, was running at the
+time of this commit. The last layout to reach detailed routing is that of the frozen netlist: it routed
 with no violation after 36 passes of the router in six and a half hours (run route-13), and extracted it
 missed setup by 154.9 ps at SS in the channel decode's buffer trees (run eco-02). The crowded tiles that took
 most of that time hold the scheduler's tag logic, and moving the register-file column beside them did not
@@ -49,7 +52,7 @@ the repaired design.
 | Tag loop | at most 10 clk_core cycles | 7; the same at 14, 16 and 18 tag bits | the same run; run widths-01 (commit f33b2b0) |
 | Setup, clk_core, after placement | at least -56 ps at SS, ideal clocks with the offsets | -29.4 ps (36 endpoints, TNS -183.8 ps) on the repaired netlist; -5.7 ps on the frozen netlist | placement report, runs grt-07 (commit 27a3cd0) and gate-04 (commit 5334df1) |
 | Setup, rx_clk and scan_clk, after placement | slack 0 | +189.4 ps and +4,894.2 ps | run grt-07 |
-| Setup, clk_core, final | slack 0 at SS, TT and FF | repaired netlist: -0.9 ps (TNS -1.8 ps) at global route, not yet routed or run by sign-off (open); frozen netlist: -154.9 ps at SS (TNS -33,705 ps) extracted after detailed routing, before the ECO; -736.6 ps at SS before the freeze | global-route stage, run grt-07; ECO stage, run eco-02 (commit 483b399); sign-off slack, run signoff-03 |
+| Setup, clk_core, final | slack 0 at SS, TT and FF | repaired netlist: -98.4 ps at SS extracted after six router iterations, -29.0 ps (23 endpoints, TNS -166.4 ps) after the ECO's sizing, its ECO routing unfinished, not yet run by sign-off (open); -0.9 ps at global route; frozen netlist: -154.9 ps at SS (TNS -33,705 ps) extracted after detailed routing, before the ECO; -736.6 ps at SS before the freeze | ECO stage, run eco-03 (commit 32c90a8); run grt-07; ECO stage, run eco-02 (commit 483b399); sign-off slack, run signoff-03 |
 | Hold, func and shift | slack 0 | repaired netlist: +13.8 ps at global route (not yet routed or run by sign-off); frozen netlist: func -6.9 ps extracted after detailed routing, before the ECO's hold repair; -19.1 ps (scan_in[0]) and -13.4 ps at FF before the freeze | runs grt-07 and eco-02; sign-off slack, run signoff-03 |
 | Recovery | slack 0 | not run since the freeze; core_rst_n 55.8 ps late at SS before the freeze | sign-off slack, run signoff-03 |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07; CI's early step |
@@ -60,7 +63,7 @@ the repaired design.
 | Idle power | at most 15% of full load | 36.3% on the repaired netlist's global-route database (idle 14.3 mW, full load 39.4 mW of standard cells) (open); 35.5% on the frozen netlist's global-route database, almost all clock and clocked registers (open); 36.5% with the designed trees on an earlier placement, where the clock pins of the 5,629 ungated registers alone draw 16.5% (open); 23.8% with six more RTL gates on branch gating, not merged; 5.9% on the placed frozen netlist without trees; 54.6% before the freeze | power ratio, runs grt-07, power-02 (commit 874002a), tree-01, gating-02 (commit badb052) and gate-04; run route-09 |
 | SLVT cells | at most 35% | 2.8% (5,734 cells) at global route | cell report, run grt-07 |
 | Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | flow estimate after the clock stage: VDD 23.9 mV (3.41%), VSS 21.8 mV (3.11%) at 164.6 mW, at clock buffers beside the rx FIFO where the core grid has no M5 pair; 11.8 and 13.1 mV with a second M5 pair at half pitch, not adopted (open); not measured by the sign-off ir check | flow/ir.tcl (`make ir`), run ir-02 (commit 27a3cd0); sign-off cannot hold the 1.25% share, see below |
-| Global and detailed routing | no overflow, no violation | repaired netlist: global route with 0 overflow, M3 the fullest layer at 58%, setup -76.3 ps before repair; detailed routing of six iterations started (run route-14); frozen netlist: detailed routing ended with 0 violations after 36 router passes (6 h 33 min), its last markers in the tag logic beside the dequeue register-file column; 96,258 router violations after one iteration before the freeze | runs grt-07, route-14 and route-13 (commit 85fa12e); run route-09 |
+| Global and detailed routing | no overflow, no violation | repaired netlist: global route with 0 overflow, M3 the fullest layer at 58%, setup -76.3 ps before repair; 72 router violations after six iterations in 84 minutes, the rest left to the ECO stage's router (run route-14); frozen netlist: detailed routing ended with 0 violations after 36 router passes (6 h 33 min), its last markers in the tag logic beside the dequeue register-file column; 96,258 router violations after one iteration before the freeze | runs grt-07, route-14 and route-13 (commit 85fa12e); run route-09 |
 | Cells | the size check allows 280,000 | 164,290 after synthesis of the repaired RTL | synthesis, run grt-07; sign-off size passed on the frozen netlist's 163,999 (run gate-04) |
 | Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | sign-off goals with the placement check, make goals on commit 74e7ab2 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20; survivors 27 (a link-queue slot that no run fills) and 100 (a reset value that changes no output, not proved) | sign-off mutants, run mutants-06 (commit 9a865df) |
