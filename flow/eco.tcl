@@ -33,9 +33,12 @@ proc report_slack {stage} {
 
 # Leave a clean database as it is
 # Hold is judged against the 10 ps margin that the earlier stages repaired to.
+# ECO_REPAIR=0 skips the repair, so that the ECO's router only finishes a
+# route that DRT_END_ITER ended early.
 lassign [report_slack "routed"] setup hold
-if {$setup >= 0.0 && $hold >= 0.0} {
-  puts "eco: nothing to repair"
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {($setup >= 0.0 && $hold >= 0.0) || !$repair} {
+  puts [expr {$repair ? "eco: nothing to repair" : "eco: repair skipped (ECO_REPAIR=0)"}]
   write_db $flow_dir/eco_placed.odb
   set count_file [open $flow_dir/eco_nets.txt w]
   puts $count_file 0

@@ -52,15 +52,19 @@ ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/timing_views.tcl flow/floorpl
 # of time reaches GDS; its hold misses then stand in the sign-off run.
 ECO ?= 1
 
+# ECO_REPAIR=0 runs the stage without timing repair, so that its router
+# only finishes a route that DRT_END_ITER ended early.
+ECO_REPAIR ?= 1
+
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(ECO_INPUTS),ECO=$(ECO))
+	$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(ECO_INPUTS),ECO=$(ECO) ECO_REPAIR=$(ECO_REPAIR))
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
 ifeq ($(ECO),0)
 	@echo "flow: eco skipped (ECO=0), the routed database passes through unrepaired" | tee -a $(FLOW_DIR)/times.txt
 	cp $(FLOW_DIR)/route.odb $@
 else
-	$(call run_stage,eco,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,$(BACKEND_ENV) ECO_REPAIR=$(ECO_REPAIR) $(BACKEND_OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_route,$(BACKEND_ENV) $(ROUTE_OPENROAD) flow/eco_route.tcl)
 endif
 

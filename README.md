@@ -101,8 +101,9 @@ CI runs `.ci/run`, which calls `make test`. A clean clone of commit 04f5bd5 pass
 
 The routing stage starts detailed routing only when setup at global route misses by less than 30 ps. `make
 signoff ROUTE_ANYWAY=1` routes a database that misses by more, to bring up the later stages, and `ECO=0` passes
-the routed database to the finish stage without the hold ECO. `DRT_END_ITER=0` ends detailed routing after its
-first iteration, as in runs route-05 and route-07, and `GRT_HOLD_MARGIN=0` sets the hold margin of the
+the routed database to the finish stage without the hold ECO. `DRT_END_ITER=N` ends detailed routing after
+iteration N, as in runs route-05 and route-07 (0) and route-14 (5), and the ECO stage's router then goes on
+from the wires left, with `ECO_REPAIR=0` if it should route without the timing repair, and `GRT_HOLD_MARGIN=0` sets the hold margin of the
 global-route repair (15 ps unless set). The router runs at eight threads and peaked at 31.2 GB there (run
 route-13); at twelve threads one iteration took 47 GB (run route-07), so give the machine swap before `make
 signoff`. `make route-markers MARKER_REPORT=build/flow/route_drc.rpt-N.rpt` sorts the markers that the router
