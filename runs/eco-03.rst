@@ -29,8 +29,18 @@ not touched::
 
    [ERROR DRT-1231] Pin u_scheduler.write_group_tags\[149\]_reg/SE does not have access point
 
-Commit e7ddaed drops the wires of every pin within 1 um of a changed cell in its row as well, and
-reroutes the net of any pin that the router still finds without an access point.
+Commit e7ddaed drops the wires of every pin within 1 um of a changed cell in its row as well
+(11,730 nets in all), and reroutes the net of any pin that the router still finds without an
+access point. The router stopped on the same pin 21 minutes into its routing::
+
+   [ERROR DRT-1231] Pin u_scheduler.write_group_tags\[149\]_reg/SE does not have access point
+   eco: u_scheduler.write_group_tags\[149\]_reg/SE had no access point, rerouting its net net14285 (attempt 1)
+
+The flop sits at (103.5, 278.1) um in the tag logic's crowded tiles, between abutting cells, so
+the pin lacks an access point in its new neighbourhood whatever its own net's wires, and the
+second attempt was stopped. What changed beside it was not traced. The stage then ran with
+``ECO_REPAIR=0`` (commit 1b0cdaf), so that its router only finishes the route of run route-14
+without repair.
 
 Result so far
 -------------
