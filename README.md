@@ -17,9 +17,10 @@ globally routed (run grt-07): global routing has no overflow and misses setup by
 clk_core tree reaches 412 ps at SS against the 350 ps target, and the flow's drop estimate after the clock
 stage is 23.9 mV against the block's 8.75 mV (run ir-02). Six iterations of detailed routing left 72
 violations in 84 minutes (run route-14), where the frozen netlist's route needed six and a half hours in all.
-Extracted, that database misses setup by 98.4 ps at SS, and the ECO stage's sizing and SLVT swaps take it
-to -29.0 ps (run eco-03). The ECO stage's router, which goes on from the route's wires, was running at the
-time of this commit. The last layout to reach detailed routing is that of the frozen netlist: it routed
+Extracted, that database misses setup by 98.4 ps at SS. The ECO stage's sizing and SLVT swaps took it to
+-29.0 ps, but its router then stopped twice on a flop's scan-enable pin left without an access point, so the
+repair is not in any routed database (run eco-03). The ECO stage's router was then run without the repair, to
+finish the route, and was running at the time of this commit. The last layout to reach detailed routing is that of the frozen netlist: it routed
 with no violation after 36 passes of the router in six and a half hours (run route-13), and extracted it
 missed setup by 154.9 ps at SS in the channel decode's buffer trees (run eco-02). The crowded tiles that took
 most of that time hold the scheduler's tag logic, and moving the register-file column beside them did not
@@ -52,7 +53,7 @@ the repaired design.
 | Tag loop | at most 10 clk_core cycles | 7; the same at 14, 16 and 18 tag bits | the same run; run widths-01 (commit f33b2b0) |
 | Setup, clk_core, after placement | at least -56 ps at SS, ideal clocks with the offsets | -29.4 ps (36 endpoints, TNS -183.8 ps) on the repaired netlist; -5.7 ps on the frozen netlist | placement report, runs grt-07 (commit 27a3cd0) and gate-04 (commit 5334df1) |
 | Setup, rx_clk and scan_clk, after placement | slack 0 | +189.4 ps and +4,894.2 ps | run grt-07 |
-| Setup, clk_core, final | slack 0 at SS, TT and FF | repaired netlist: -98.4 ps at SS extracted after six router iterations, -29.0 ps (23 endpoints, TNS -166.4 ps) after the ECO's sizing, its ECO routing unfinished, not yet run by sign-off (open); -0.9 ps at global route; frozen netlist: -154.9 ps at SS (TNS -33,705 ps) extracted after detailed routing, before the ECO; -736.6 ps at SS before the freeze | ECO stage, run eco-03 (commit 32c90a8); run grt-07; ECO stage, run eco-02 (commit 483b399); sign-off slack, run signoff-03 |
+| Setup, clk_core, final | slack 0 at SS, TT and FF | repaired netlist: -98.4 ps at SS extracted after six router iterations (open); -29.0 ps (23 endpoints, TNS -166.4 ps) after the ECO's sizing, which its router could not route; not yet run by sign-off; -0.9 ps at global route; frozen netlist: -154.9 ps at SS (TNS -33,705 ps) extracted after detailed routing, before the ECO; -736.6 ps at SS before the freeze | ECO stage, run eco-03 (commit 32c90a8); run grt-07; ECO stage, run eco-02 (commit 483b399); sign-off slack, run signoff-03 |
 | Hold, func and shift | slack 0 | repaired netlist: +13.8 ps at global route (not yet routed or run by sign-off); frozen netlist: func -6.9 ps extracted after detailed routing, before the ECO's hold repair; -19.1 ps (scan_in[0]) and -13.4 ps at FF before the freeze | runs grt-07 and eco-02; sign-off slack, run signoff-03 |
 | Recovery | slack 0 | not run since the freeze; core_rst_n 55.8 ps late at SS before the freeze | sign-off slack, run signoff-03 |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07; CI's early step |
