@@ -98,8 +98,7 @@ foreach inst $changed {
 }
 
 # Drop the wires of the pins beside each changed cell too
-# A resized or new cell can cover the access point of a neighbour's pin,
-# and the router then stops with DRT-1231 on a net that was not touched.
+# A resized or new cell can take the access point of a neighbour's pin.
 set reach [ord::microns_to_dbu 1.0]
 set changed_rows {}
 foreach inst $changed {

@@ -18,8 +18,9 @@ proc route_in_detail {flow_dir} {
 }
 
 # Drop the wires of a net whose pin lost its access point, and route again
-# The legalized repair cells can cover the access point of an untouched
-# neighbour's pin, and the router then stops with DRT-1231 on that pin.
+# On a database that already holds wires the router can find no access
+# point for a pin, and it then stops with DRT-1231 on that pin (runs eco-03
+# and eco-04).
 set attempts 0
 while {1} {
   utl::teeStringBegin

@@ -68,3 +68,4 @@ spec-01,2026-12-26,601c215,interface figures from probe builds,,,,,,,,,,
 route-14,2026-12-26,27a3cd0,detailed route (6 iterations),,,,,,,,72,,
 grt-09,2026-12-26,ae15856,global route (trial),-10.0,-108.1,,,,13.5,0,,,
 eco-03,2026-12-26,32c90a8,eco on the routed database (repair stopped by DRT-1231),-29.0,-166.4,,,,,,,,
+eco-04,2026-12-26,1b0cdaf,eco router without repair (71 violations),,,,,,,,71,,
