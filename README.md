@@ -19,8 +19,9 @@ stage is 23.9 mV against the block's 8.75 mV (run ir-02). Six iterations of deta
 violations in 84 minutes (run route-14), where the frozen netlist's route needed six and a half hours in all.
 Extracted, that database misses setup by 98.4 ps at SS. The ECO stage's sizing and SLVT swaps took it to
 -29.0 ps, but its router then stopped twice on a flop's scan-enable pin left without an access point, so the
-repair is not in any routed database (run eco-03). The ECO stage's router was then run without the repair, to
-finish the route, and was running at the time of this commit. The last layout to reach detailed routing is that of the frozen netlist: it routed
+repair is not in any routed database (run eco-03). Run without the repair, the ECO stage's router left 71 of the
+72 violations in the tag logic's tiles and then stopped with a Tcl error, so no finished database or GDS of the
+repaired netlist exists (run eco-04). The last layout to reach detailed routing is that of the frozen netlist: it routed
 with no violation after 36 passes of the router in six and a half hours (run route-13), and extracted it
 missed setup by 154.9 ps at SS in the channel decode's buffer trees (run eco-02). The crowded tiles that took
 most of that time hold the scheduler's tag logic, and moving the register-file column beside them did not
@@ -64,7 +65,7 @@ the repaired design.
 | Idle power | at most 15% of full load | 36.3% on the repaired netlist's global-route database (idle 14.3 mW, full load 39.4 mW of standard cells) (open); 35.5% on the frozen netlist's global-route database, almost all clock and clocked registers (open); 36.5% with the designed trees on an earlier placement, where the clock pins of the 5,629 ungated registers alone draw 16.5% (open); 23.8% with six more RTL gates on branch gating, not merged; 5.9% on the placed frozen netlist without trees; 54.6% before the freeze | power ratio, runs grt-07, power-02 (commit 874002a), tree-01, gating-02 (commit badb052) and gate-04; run route-09 |
 | SLVT cells | at most 35% | 2.8% (5,734 cells) at global route | cell report, run grt-07 |
 | Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | flow estimate after the clock stage: VDD 23.9 mV (3.41%), VSS 21.8 mV (3.11%) at 164.6 mW, at clock buffers beside the rx FIFO where the core grid has no M5 pair; 11.8 and 13.1 mV with a second M5 pair at half pitch, not adopted (open); not measured by the sign-off ir check | flow/ir.tcl (`make ir`), run ir-02 (commit 27a3cd0); sign-off cannot hold the 1.25% share, see below |
-| Global and detailed routing | no overflow, no violation | repaired netlist: global route with 0 overflow, M3 the fullest layer at 58%, setup -76.3 ps before repair; 72 router violations after six iterations in 84 minutes, the rest left to the ECO stage's router (run route-14); frozen netlist: detailed routing ended with 0 violations after 36 router passes (6 h 33 min), its last markers in the tag logic beside the dequeue register-file column; 96,258 router violations after one iteration before the freeze | runs grt-07, route-14 and route-13 (commit 85fa12e); run route-09 |
+| Global and detailed routing | no overflow, no violation | repaired netlist: global route with 0 overflow, M3 the fullest layer at 58%, setup -76.3 ps before repair; 72 router violations after six iterations in 84 minutes (run route-14), and 71 after the ECO stage's router went on from them (run eco-04); frozen netlist: detailed routing ended with 0 violations after 36 router passes (6 h 33 min), its last markers in the tag logic beside the dequeue register-file column; 96,258 router violations after one iteration before the freeze | runs grt-07, route-14, eco-04 and route-13 (commit 85fa12e); run route-09 |
 | Cells | the size check allows 280,000 | 164,290 after synthesis of the repaired RTL | synthesis, run grt-07; sign-off size passed on the frozen netlist's 163,999 (run gate-04) |
 | Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | sign-off goals with the placement check, make goals on commit 74e7ab2 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20; survivors 27 (a link-queue slot that no run fills) and 100 (a reset value that changes no output, not proved) | sign-off mutants, run mutants-06 (commit 9a865df) |
