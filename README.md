@@ -21,8 +21,8 @@ Extracted, that database misses setup by 98.4 ps at SS. The ECO stage's sizing a
 -29.0 ps, but its router then stopped twice on a flop's scan-enable pin left without an access point, so the
 repair is not in any routed database (run eco-03). Run without the repair, the ECO stage's router left 71 of the
 72 violations in the tag logic's tiles and then stopped with a Tcl error, so no finished database or GDS of the
-repaired netlist exists (run eco-04). The last layout to reach detailed routing is that of the frozen netlist: it routed
-with no violation after 36 passes of the router in six and a half hours (run route-13), and extracted it
+repaired netlist exists (run eco-04). The only layout routed without violations is that of the frozen netlist: it
+took 36 passes of the router in six and a half hours (run route-13), and extracted it
 missed setup by 154.9 ps at SS in the channel decode's buffer trees (run eco-02). The crowded tiles that took
 most of that time hold the scheduler's tag logic, and moving the register-file column beside them did not
 thin them (run grt-08). Sign-off has not run on the repaired netlist. Figures marked "before the freeze" come
