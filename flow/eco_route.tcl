@@ -23,9 +23,15 @@ proc route_in_detail {flow_dir} {
 # and eco-04).
 set attempts 0
 while {1} {
-  utl::teeStringBegin
+  # The router's messages are copied to a file and read back: a string
+  # capture of them ended the stage with a Tcl error in run eco-04.
+  set log_path $flow_dir/eco_route_attempt.log
+  utl::teeFileBegin $log_path
   set failed [catch {route_in_detail $flow_dir} message]
-  set log [utl::teeStringEnd]
+  utl::teeFileEnd
+  set log_file [open $log_path r]
+  set log [read $log_file]
+  close $log_file
   if {!$failed} break
   if {![regexp {Pin (\S+) does not have access point} $log -> pin_name] || [incr attempts] > 10} {
     error "eco: detailed route failed: $message"
