@@ -94,6 +94,22 @@ clock-report: $(FLOW_DIR)/$(REPORT_STAGE).odb
 cell-report: $(FLOW_DIR)/$(REPORT_STAGE).odb
 	$(BACKEND_ENV) STAGE=$(REPORT_STAGE) $(BACKEND_OPENROAD) scripts/cell_report.tcl
 
+# The global-route estimate against the routed database's extraction: the
+# worst routed setup path under both, and every net's parasitics
+.PHONY: rc-compare check-spef-compare
+RC_COMPARE_DIR := $(BUILD)/rc_compare
+rc-compare: $(FLOW_DIR)/route.odb
+	mkdir -p $(RC_COMPARE_DIR)
+	$(BACKEND_ENV) RC_COMPARE_DIR=$(RC_COMPARE_DIR) $(BACKEND_OPENROAD) scripts/rc_compare.tcl
+	python3 scripts/spef_compare.py $(FLOW_DIR)/route.spef $(RC_COMPARE_DIR)/estimate.spef
+
+# The SPEF comparison must stop on a unit that it cannot read
+check-spef-compare:
+	@python3 scripts/spef_compare.py tests/cases/spef_compare_bad.spef tests/cases/spef_compare_bad.spef 2>&1 \
+	  | grep -q "^spef_compare: FAIL, line 5 of tests/cases/spef_compare_bad.spef: resistance unit MOHM not understood" \
+	  && echo "check-spef-compare: PASS, the bad file's resistance unit stops the comparison" \
+	  || { echo "check-spef-compare: FAIL, the bad file was not refused"; exit 1; }
+
 # Picture of the routed layout
 .PHONY: layout-image
 layout-image: $(FLOW_DIR)/final.gds
