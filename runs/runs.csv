@@ -69,3 +69,4 @@ route-14,2026-12-26,27a3cd0,detailed route (6 iterations),,,,,,,,72,,
 grt-09,2026-12-26,ae15856,global route (trial),-10.0,-108.1,,,,13.5,0,,,
 eco-03,2026-12-26,32c90a8,eco on the routed database (repair stopped by DRT-1231),-29.0,-166.4,,,,,,,,
 eco-04,2026-12-26,1b0cdaf,eco router without repair (71 violations),,,,,,,,71,,
+rc-01,2026-12-26,b22e3bd,global-route estimate against extraction (route-14 database),-98.4,,,,,,,,,
