@@ -23,6 +23,48 @@ foreach corner {SS FF} {
   read_spef -corner $corner $flow_dir/route.spef
 }
 
+# Nets that the route's last markers name
+# The route stage's router left the same markers for 57 iterations when it
+# went on from its own wires (run eco-04). The ECO routes these nets again
+# from their guides, so that they can take other tracks. Supply nets and
+# macros are left as they are.
+proc marker_nets {report} {
+  if {![file exists $report]} {
+    error "eco: no marker report $report"
+  }
+  set block [ord::get_db_block]
+  set nets {}
+  set file [open $report r]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources] " "] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: marker net $name not found"
+      }
+      if {![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $file
+  return $nets
+}
+
+# Drop the wires of the given nets
+proc drop_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # Report worst setup and hold at both corners
 proc report_slack {stage} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -39,9 +81,12 @@ lassign [report_slack "routed"] setup hold
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 if {($setup >= 0.0 && $hold >= 0.0) || !$repair} {
   puts [expr {$repair ? "eco: nothing to repair" : "eco: repair skipped (ECO_REPAIR=0)"}]
+  set nets [marker_nets $flow_dir/route_drc.rpt]
+  drop_wires $nets
+  puts "eco: rerouting the [dict size $nets] nets of the route's markers"
   write_db $flow_dir/eco_placed.odb
   set count_file [open $flow_dir/eco_nets.txt w]
-  puts $count_file 0
+  puts $count_file [dict size $nets]
   close $count_file
   exit
 }
@@ -121,13 +166,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: rerouting [dict size $nets] nets"
+set nets [dict merge $nets [marker_nets $flow_dir/route_drc.rpt]]
+drop_wires $nets
+puts "eco: rerouting [dict size $nets] nets, those of the route's markers included"
 global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
 
 # Keep the repaired database for routing in a process of its own
