@@ -70,3 +70,5 @@ grt-09,2026-12-26,ae15856,global route (trial),-10.0,-108.1,,,,13.5,0,,,
 eco-03,2026-12-26,32c90a8,eco on the routed database (repair stopped by DRT-1231),-29.0,-166.4,,,,,,,,
 eco-04,2026-12-26,1b0cdaf,eco router without repair (71 violations),,,,,,,,71,,
 rc-01,2026-12-26,b22e3bd,global-route estimate against extraction (route-14 database),-98.4,,,,,,,,,
+route-15,2026-12-26,ba2591b,detailed route (64 iterations allowed; 0 violations after 9),,,,,,,,0,,
+grt-10,2026-12-26,b22e3bd,global route (trial; layer capacitance x1.2),-55.6,-1325.7,,,,14.4,0,,,
