@@ -72,3 +72,4 @@ eco-04,2026-12-26,1b0cdaf,eco router without repair (71 violations),,,,,,,,71,,
 rc-01,2026-12-26,b22e3bd,global-route estimate against extraction (route-14 database),-98.4,,,,,,,,,
 route-15,2026-12-26,ba2591b,detailed route (64 iterations allowed; 0 violations after 9),,,,,,,,0,,
 grt-10,2026-12-26,b22e3bd,global route (trial; layer capacitance x1.2),-55.6,-1325.7,,,,14.4,0,,,
+eco-05,2026-12-26,ba2591b,eco on route-15 (repair -29.0; router stopped after two DRT-1231),-29.0,-166.4,,,,,,,,
