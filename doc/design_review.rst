@@ -306,11 +306,11 @@ only the requirements, the scheduler unit page and its RTL.
        detailed routing stopped after one iteration with 96,258 violations.
      - serious
      - The flow's rule holds: detailed routing starts only with no overflow and timing nearly
-       met, and sign-off figures are quoted only from a converged route. The route of the
-       frozen netlist at the flow's defaults ends with no violation after 36 router passes (run
-       route-13). Its extracted timing misses setup by 154.9 ps at SS (run eco-02), and no
-       sign-off run has read it yet.
-     - open; runs route-13 and eco-02
+       met, and sign-off figures are quoted only from a converged route. The repaired netlist's
+       route ends with no violation after nine router passes (run route-15), and sign-off run
+       signoff-04 read its GDS: DRC, routing and LVS pass, and setup at SS (-98.4 ps), hold
+       (-8.9 ps), slew and IR drop stand open.
+     - done for the route; runs route-15 and signoff-04
    * - G1
      - A channel with several packets queued, whose link reads are refused four times (or held
        by weight reads), stops the dequeue for good: a fetched grant waited for any older grant

@@ -12,67 +12,71 @@ found with legal input: a line freed before the walk had read its link entry, an
 other open packets with it (run buffer-01). The outline is fixed at 223.560 x 335.340 um (74,969 um2), and the
 repaired netlist of 164,290 cells fills 52.1% of its core.
 
-The repaired netlist has been placed with routability-driven global placement, given clock trees and
-globally routed (run grt-07): global routing has no overflow and misses setup by 0.9 ps after its repair, the
-clk_core tree reaches 412 ps at SS against the 350 ps target, and the flow's drop estimate after the clock
-stage is 23.9 mV against the block's 8.75 mV (run ir-02). Six iterations of detailed routing left 72
-violations in 84 minutes (run route-14), where the frozen netlist's route needed six and a half hours in all.
-Extracted, that database misses setup by 98.4 ps at SS. The ECO stage's sizing and SLVT swaps took it to
--29.0 ps, but its router then stopped twice on a flop's scan-enable pin left without an access point, so the
-repair is not in any routed database (run eco-03). Run without the repair, the ECO stage's router left 71 of the
-72 violations in the tag logic's tiles and then stopped with a Tcl error, so no finished database or GDS of the
-repaired netlist exists (run eco-04). The only layout routed without violations is that of the frozen netlist: it
-took 36 passes of the router in six and a half hours (run route-13), and extracted it
-missed setup by 154.9 ps at SS in the channel decode's buffer trees (run eco-02). The crowded tiles that took
-most of that time hold the scheduler's tag logic, and moving the register-file column beside them did not
-thin them (run grt-08). Sign-off has not run on the repaired netlist. Figures marked "before the freeze" come
-from run route-09, a full flow to GDS of older RTL (commit d0e7a59) whose detailed routing was stopped after
-one iteration, and its sign-off run, signoff-03, ended with SIGNOFF FAIL.
+The repaired netlist is placed, clocked, globally routed (run grt-07) and routed in detail with 0 violations in
+76 minutes at ten threads (run route-15). The ECO stage's sizing and SLVT swaps take its setup miss from 98.4 to
+29.0 ps, but its router could not finish their route: scan-enable pins beside the changed cells lost their
+access points (run eco-05). The routed database therefore went to GDS without the ECO (`make signoff ECO=0`),
+and sign-off run signoff-04 (commit 0a477a5) read it. It ended with SIGNOFF FAIL: 22 checks pass, among them
+DRC, LVS, routing's opens and shorts, the grid, gate-level simulation, equivalence, crossings and the
+function checks. drc, routing and clocks failed only on pending rows under which nothing failed any longer,
+and those rows are gone. Three checks stand open:
+
+- **Setup** misses by 98.4 ps at SS over 1,244 of 58,301 endpoints, through the scheduler's tag logic; TT and
+  FF pass. The global-route estimate gave -0.9 ps, because the routed nets there carry 15 to 35% more
+  capacitance than it assumes (run rc-01). With a fifth more capacitance the global-route repair stops at
+  -55.6 ps (run grt-10), so meeting SS needs shorter paths through that logic or more time for them in the
+  clock schedule.
+- **Hold** misses by 4.7 to 8.9 ps at scan_in[0] and ten rx_data inputs, whose input delays count from an XOFF
+  synchronizer's clock pin that the tree reaches before the rx input's gated registers, and by 1.8 ps at four
+  data pins of an rx FIFO macro in shift mode at FF.
+- **Slew**: 342 pins over the 320 ps limit at SS, the worst at 423 ps, and two outputs over their capacitance.
+- **IR drop** is 2.09% on VDD and 2.24% on VSS at clock buffers, against 2% (and the block's 1.25% share).
+
+The project's own checks add two misses: the clk_core tree reaches 437 ps at SS against 350 ps, with
+tag_stage_one off its offset by up to 43 ps, and idle power is 36.3% of full load against 15%.
 
 ![Routed layout of iarb](doc/layout.png)
 
-The picture is the GDS of the frozen netlist's routed database of run route-13, streamed before any ECO (run
-eco-02, commit 0bd1aa7, `flow/layout_image.py`): M2 to M7 in colour, the 19 macros, which have no layout in the
-kit, in grey outline. Sign-off's lvs check passes every item on that GDS (run eco-02); no other sign-off check
-has read it. No GDS of the repaired netlist exists yet.
+The picture is the GDS of the repaired netlist's route of run route-15, without the ECO, that sign-off run
+signoff-04 read (commit 0a477a5, drawn by `flow/layout_image.py` with the command of `make layout-image`): M2 to M7 in colour, the 19
+macros, which have no layout in the kit, in grey outline.
 
 ## Targets and results
 
-Figures marked "before the freeze" come from run route-09 and its sign-off run signoff-03, one `make signoff
-ROUTE_ANYWAY=1 DRT_END_ITER=0 ECO=0 THREADS=14 ROUTE_THREADS=12 GRT_HOLD_MARGIN=0` in a clean checkout of commit
-d0e7a59, which is older RTL than the frozen netlist and a route stopped after one iteration. Figures of the
-frozen netlist (runs gate-04 to eco-02) are of the RTL before the line-buffer repair. None of them is a result of
-the repaired design.
+Every figure is of the repaired netlist (commit 601c215) unless it says otherwise. "Sign-off" figures come
+from run signoff-04: `make signoff ECO=0 THREADS=14 BACKEND_THREADS=12` at commit 0a477a5, on the GDS of
+run route-15 without the ECO. "Own" figures come from the project's own checks in the same run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| RX throughput | 1000 words per 1000 rx_clk cycles | 1000 | sign-off bench, run mutants-06 (commit 9a865df) |
+| RX throughput | 1000 words per 1000 rx_clk cycles | 1000 | sign-off bench, run signoff-04 |
 | NPU throughput, backlogged | 1000 words per 1000 clk_core cycles | 1000 | the same run |
 | Grants, single-line packets | 1000 per 1000 clk_core cycles | 1000 | the same run |
 | Grants, one channel alone | 1000 per 1000 clk_core cycles | 1000 | the same run |
 | EOP to first word | at most 24 clk_core cycles | 19 | the same run |
 | Tag loop | at most 10 clk_core cycles | 7; the same at 14, 16 and 18 tag bits | the same run; run widths-01 (commit f33b2b0) |
-| Setup, clk_core, after placement | at least -56 ps at SS, ideal clocks with the offsets | -29.4 ps (36 endpoints, TNS -183.8 ps) on the repaired netlist; -5.7 ps on the frozen netlist | placement report, runs grt-07 (commit 27a3cd0) and gate-04 (commit 5334df1) |
+| Setup, clk_core, after placement | at least -56 ps at SS, ideal clocks with the offsets | -29.4 ps (36 endpoints, TNS -183.8 ps) | placement report, run grt-07 (commit 27a3cd0) |
 | Setup, rx_clk and scan_clk, after placement | slack 0 | +189.4 ps and +4,894.2 ps | run grt-07 |
-| Setup, clk_core, final | slack 0 at SS, TT and FF | repaired netlist: -98.4 ps at SS extracted after six router iterations (open); -29.0 ps (23 endpoints, TNS -166.4 ps) after the ECO's sizing, which its router could not route; not yet run by sign-off; -0.9 ps at global route; frozen netlist: -154.9 ps at SS (TNS -33,705 ps) extracted after detailed routing, before the ECO; -736.6 ps at SS before the freeze | ECO stage, run eco-03 (commit 32c90a8); run grt-07; ECO stage, run eco-02 (commit 483b399); sign-off slack, run signoff-03 |
-| Hold, func and shift | slack 0 | repaired netlist: +13.8 ps at global route (not yet routed or run by sign-off); frozen netlist: func -6.9 ps extracted after detailed routing, before the ECO's hold repair; -19.1 ps (scan_in[0]) and -13.4 ps at FF before the freeze | runs grt-07 and eco-02; sign-off slack, run signoff-03 |
-| Recovery | slack 0 | not run since the freeze; core_rst_n 55.8 ps late at SS before the freeze | sign-off slack, run signoff-03 |
-| Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC, early sign-off passes | run place-07; CI's early step |
-| Slew and capacitance | within the library limits | not run since the freeze; 418 pins over the slew limit before the freeze | sign-off electrical, run signoff-03 |
-| Insertion delay at SS | 350 ps | clk_core 412 ps, rx_clk 292 ps on the repaired netlist with placement parasitics (open); 380 ps on the frozen netlist (run cts-03); 589 and 435 ps before the freeze | clock report on the global-route database, run grt-07; run route-09 |
-| Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew clk_core 35 ps, rx_clk 34 ps at SS; line_buffer_read off by 18 ps at FF and tag_stage_one by 16 ps at SS, the rest within 15 ps (open) | clock report, run grt-07 |
-| Hold buffers | at most 10% of cell area | 2.6% (10,318 cells, shift-mode hold buffers included) at global route | cell report, run grt-07 |
-| Idle power | at most 15% of full load | 36.3% on the repaired netlist's global-route database (idle 14.3 mW, full load 39.4 mW of standard cells) (open); 35.5% on the frozen netlist's global-route database, almost all clock and clocked registers (open); 36.5% with the designed trees on an earlier placement, where the clock pins of the 5,629 ungated registers alone draw 16.5% (open); 23.8% with six more RTL gates on branch gating, not merged; 5.9% on the placed frozen netlist without trees; 54.6% before the freeze | power ratio, runs grt-07, power-02 (commit 874002a), tree-01, gating-02 (commit badb052) and gate-04; run route-09 |
-| SLVT cells | at most 35% | 2.8% (5,734 cells) at global route | cell report, run grt-07 |
-| Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | flow estimate after the clock stage: VDD 23.9 mV (3.41%), VSS 21.8 mV (3.11%) at 164.6 mW, at clock buffers beside the rx FIFO where the core grid has no M5 pair; 11.8 and 13.1 mV with a second M5 pair at half pitch, not adopted (open); not measured by the sign-off ir check | flow/ir.tcl (`make ir`), run ir-02 (commit 27a3cd0); sign-off cannot hold the 1.25% share, see below |
-| Global and detailed routing | no overflow, no violation | repaired netlist: global route with 0 overflow, M3 the fullest layer at 58%, setup -76.3 ps before repair; 72 router violations after six iterations in 84 minutes (run route-14), and 71 after the ECO stage's router went on from them (run eco-04); frozen netlist: detailed routing ended with 0 violations after 36 router passes (6 h 33 min), its last markers in the tag logic beside the dequeue register-file column; 96,258 router violations after one iteration before the freeze | runs grt-07, route-14, eco-04 and route-13 (commit 85fa12e); run route-09 |
-| Cells | the size check allows 280,000 | 164,290 after synthesis of the repaired RTL | synthesis, run grt-07; sign-off size passed on the frozen netlist's 163,999 (run gate-04) |
-| Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | sign-off goals with the placement check, make goals on commit 74e7ab2 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20; survivors 27 (a link-queue slot that no run fills) and 100 (a reset value that changes no output, not proved) | sign-off mutants, run mutants-06 (commit 9a865df) |
-| Coverage, lines and branches | 90% each | 100.0% of lines, 99.4% of branches, no exclusions | sign-off coverage, the same run |
-| Gate-level bench and equivalence | pass on the synthesized and final netlists | not run on the repaired netlist; gatesim, equiv, rtl and structure passed on the placed frozen netlist | sign-off gatesim, equiv and rtl, run netlist-01 (commit e4b6f48) |
-| Scan shift | every chain, balanced within 10% | 16 chains of 1,734 to 1,735 flops shift on the global-route netlist of the repaired RTL; no final netlist yet | scan shift, run grt-07 (commit 27a3cd0) |
-| Utilization | 52% | 52.1% of the core at floorplan, 61.1% at global route | floorplan stage and cell report, run grt-07 |
+| Setup, final | slack 0 at SS, TT and FF | clk_core -98.4 ps at SS over 1,244 endpoints (TNS -25.89 ns) (open); +74.8 ps at TT, +144.4 ps at FF; shift mode +4.9 ns; -29.0 ps at SS after the ECO's sizing, which its router could not route; -0.9 ps at global route | sign-off slack, run signoff-04; ECO stage, run eco-05; run grt-07 |
+| Hold, func and shift | slack 0 | func -4.7 ps at SS and -5.8 ps at TT (scan_in[0]), -8.9 ps at FF (ten rx_data inputs); shift -1.8 ps at FF (four pins of an rx FIFO macro), met at SS and TT (open) | sign-off slack, run signoff-04 |
+| Recovery | slack 0 | +46.1 ps at SS (core_rst_n) | sign-off slack, run signoff-04 |
+| Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC; early sign-off passes; output setup and hold pass at every corner | run place-07; CI's early step; run signoff-04 |
+| Slew and capacitance | within the library limits | 342 pins over the slew limit at SS (worst 422.8 ps against 320), 2 outputs over capacitance (29.05 fF against 23.04) (open); clock slew 42.4 ps at TT (limit 60) | sign-off electrical and clocks, run signoff-04 |
+| Insertion delay at SS | 350 ps | clk_core 437 ps (open), rx_clk 296 ps | own clock report, run signoff-04 |
+| Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew outside the offsets clk_core 75 ps at SS, 74 ps at FF, rx_clk 40 ps; tag_stage_one off by up to 43 ps and line_buffer_read by up to 24 ps (open), link_read within 14 ps; sign-off's port skew 34.6 ps (limit 55.6) | own clock report and sign-off clocks, run signoff-04 |
+| Hold buffers | at most 10% of cell area | 2.6% (10,318 cells, shift-mode hold buffers included) | own cell report, run signoff-04 |
+| Idle power | at most 15% of full load | 36.3%: idle 14.3 mW, full load 39.4 mW of standard cells at TT (open); sign-off's power check reads 161.4 mW in all on its workload | own power ratio and sign-off power, run signoff-04 |
+| SLVT cells | at most 35% | 2.8% (5,734 cells) | own cell report, run signoff-04 |
+| Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | VDD 2.09% (14.6 mV), VSS 2.24% (15.7 mV), at clock buffers (open) | sign-off ir, run signoff-04; sign-off cannot hold the 1.25% share, see below |
+| Global and detailed routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations after 9 router passes in 76 minutes; sign-off finds no open, short or rule violation in 208,757 nets; DRC clean in its 157 windows | runs grt-07 and route-15; sign-off routing and drc, run signoff-04 |
+| LVS | clean | passes, every item | sign-off lvs, run signoff-04 |
+| Cells | the size check allows 420,000 | 163,699 in the synthesized netlist by sign-off's count, buffers and ties aside; 206,283 placed at the end | sign-off size and placement, run signoff-04 |
+| Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | sign-off goals and placement, run signoff-04 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20; survivors 27 (a link-queue slot that no run fills) and 100 (a reset value that changes no output, not proved) | sign-off mutants, run signoff-04 |
+| Coverage, lines and branches | 90% each | 100.0% of lines, 99.4% of branches, no exclusions | sign-off coverage, run signoff-04 |
+| Gate-level bench and equivalence | pass on the synthesized and final netlists | gatesim, equiv and rtl pass | sign-off, run signoff-04 |
+| Scan shift | every chain, balanced within 10% | 16 chains of 1,734 to 1,735 flops shift through the final netlist | own scan shift, run signoff-04 |
+| Utilization | 52% | 52.1% of the core at floorplan, 61.1% at the end | floorplan stage, run grt-07; own cell report, run signoff-04 |
 
 Open items with their figures stand in `signoff/pending`, and the runs behind every figure in `runs/`.
 
@@ -98,17 +102,18 @@ netlist fills 52.1% of its core, and `make check-floorplan` holds the fill withi
 | `make layout-image` | draws the GDS into `doc/layout.png` |
 | `make handoff` | the views for chip integration from the final database (see Hand-off) |
 
-CI runs `.ci/run`, which calls `make test`. A clean clone of commit 04f5bd5 passed its seven steps in 26 minutes
-(placement 20 minutes, the function checks 15 minutes beside it) while other flow runs shared the machine.
+CI runs `.ci/run`, which calls `make test`. CI passed on commit a7013ef in 38 minutes, with eight steps; the
+ninth, the SPEF comparison's bad-input case, takes under a second.
 
 The routing stage starts detailed routing only when setup at global route misses by less than 30 ps. `make
 signoff ROUTE_ANYWAY=1` routes a database that misses by more, to bring up the later stages, and `ECO=0` passes
-the routed database to the finish stage without the hold ECO. `DRT_END_ITER=N` ends detailed routing after
-iteration N, as in runs route-05 and route-07 (0) and route-14 (5), and the ECO stage's router then goes on
-from the wires left, with `ECO_REPAIR=0` if it should route without the timing repair, and `GRT_HOLD_MARGIN=0` sets the hold margin of the
-global-route repair (15 ps unless set). The router runs at eight threads and peaked at 31.2 GB there (run
-route-13); at twelve threads one iteration took 47 GB (run route-07), so give the machine swap before `make
-signoff`. `make route-markers MARKER_REPORT=build/flow/route_drc.rpt-N.rpt` sorts the markers that the router
+the routed database to the finish stage without the ECO, as in run signoff-04. `DRT_END_ITER=N` ends detailed
+routing after iteration N, as in runs route-05 and route-07 (0) and route-14 (5), and the ECO stage's router then
+goes on from the wires left, with `ECO_REPAIR=0` if it should route without the timing repair. `GRT_HOLD_MARGIN=0`
+sets the hold margin of the global-route repair (15 ps unless set). The router peaked at 31.5 GB at ten threads
+(run route-15); at twelve threads one iteration took 47 GB (run route-07), so give the machine swap before `make
+signoff`. `make rc-compare` sets the global-route estimate of the routed database's placement against its
+extraction, for the worst path and net by net (run rc-01). `make route-markers MARKER_REPORT=build/flow/route_drc.rpt-N.rpt` sorts the markers that the router
 writes after iteration N by rule, macro and tile. Pass the same settings to every
 later make command, since they are part of the stages' stamps.
 
