@@ -55,8 +55,12 @@ check finds no open, short or rule violation in 208,757 signal nets and 2,277,78
 The three checks that failed did so only on their pending rows: nothing under iarb:drc,
 iarb:routing or iarb:clocks failed, and the rows, written before any route of this netlist existed,
 are removed. ``signoff run signoff/iarb.toml --only drc,routing,clocks -j 14 --out build/signoff/recheck``
-ran after that on the same GDS; its result is in the next section if it ended before this record
-was committed.
+ran after that on the same GDS, with the rows removed (commit 37bff53). By 22:10 it had printed::
+
+   PASS  drc          3 of 3 items passed, 723 s
+
+Its routing and clocks checks had not ended when this was written, and their result is not
+recorded here.
 
 The project's own checks
 ------------------------
