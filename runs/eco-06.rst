@@ -16,8 +16,8 @@ sign-off recheck of run signoff-04::
    FLOW_DIR=<trial folder> ECO_REPAIR=1 openroad -threads 8 flow/eco.tcl
    FLOW_DIR=<trial folder> openroad -threads 8 flow/eco_route.tcl      (started 21:10 UTC)
 
-What the tools said by 22:10
-----------------------------
+What the tools said
+-------------------
 
 ::
 
@@ -28,13 +28,22 @@ What the tools said by 22:10
    [ERROR DRT-1231] Pin u_scheduler.write_group_tags\[149\]_reg/SE does not have access point
    eco: u_scheduler.write_group_tags\[149\]_reg/SE had no access point, rerouting 44 nets of its cell and the cells beside it (attempt 1)
    [INFO DRT-0199]   Number of violations = 30407.        (iteration 0 of the second attempt)
+   [INFO DRT-0199]   Number of violations = 14840.        (iteration 1)
+   [ERROR DRT-1231] Pin u_scheduler.g_group\[15\].best_key_q\[14\]_reg/SE does not have access point
+   eco: u_scheduler.g_group\[15\].best_key_q\[14\]_reg/SE had no access point, rerouting 39 nets of its cell and the cells beside it (attempt 2)
 
-The repair is the same as in run eco-05. The router's first iteration left 30,407 violations,
-against 101,969 with the wider set of nets (run eco-05). The same scan-enable pin lost its access
-point first, as in runs eco-03 to eco-05.
+The repair is the same as in run eco-05. The router's first iteration left 30,407 violations and
+its second 14,840, against 101,969 and 51,382 with the wider set of nets (run eco-05). The same two
+scan-enable pins lost their access points as in run eco-05, in the same iterations: dropping the
+wires of the cells beside the first pin did not keep the second from losing its access point two
+iterations later. The run was stopped at 22:30, at the start of its third attempt.
 
-State when this was written
----------------------------
+What it shows
+-------------
 
-The run was in its router's second iteration. Whether it ends clean, and whether a second pin
-stops it, is not known. No database of it is used anywhere, and the branch is not merged.
+- Rerouting only the changed cells' nets cuts the ECO router's violations to about a third.
+- DRT-1231 on scan-enable pins of the tag logic is not cured by dropping wires around the pin
+  that failed, since the next pin fails later in the same route and each attempt starts over.
+  Left to try: drop every signal wire and route from the guides, as a whole route does (76
+  minutes, run route-15), or move the repaired cells' scan-enable pins out of the crowded rows.
+- No database of the trial is used anywhere, and the branch is not merged.
