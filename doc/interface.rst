@@ -108,9 +108,14 @@ traffic its first line can be allocated again 13 clk_core cycles after the block
 for the burst that discarded it. A burst
 that finds no free line while a discarded packet still holds lines waits for a line instead of
 being discarded or dropped. The block then takes no burst out of its RX FIFO until a line is
-free, or until the FIFO holds 48 bursts, and the bursts behind it wait in the FIFO. A wait
-delays the packets of every channel but loses none of them, so when the other open packets fit
-in the lines that the discard frees, they are delivered whole.
+free, and the bursts behind it wait in the FIFO. The discarded packet's lines come back in
+grant order, so a wait lasts as long as the packets granted before the discard take to leave
+the NPU bus, for example while npu_ready is 0. The block stops every channel from the first
+cycle of a wait (XOFF calendar, below), so the FIFO takes only the bursts that the RX layer
+sends within its reaction time, and it holds them all. A wait delays the packets of every
+channel but loses none of them, so when the other open packets fit in the lines that the
+discard frees, they are delivered whole. An RX layer that sends a burst of a stopped channel
+after its reaction time can overflow the FIFO during a wait.
 
 XOFF calendar
 -------------
@@ -126,6 +131,8 @@ A channel is stopped when any of these holds:
 * free lines are below RESERVE and the channel has no open packet,
 * free lines are below RESERVE and some closed packet is waiting to be sent, whether or not the
   channel has an open packet,
+* the block waits for a line (Line buffer exhaustion), or has waited and its RX FIFO still holds
+  more than 4 bursts,
 * either domain is in reset, or the block is not yet accepting bursts after a reset.
 
 The third rule lets the open packets finish once the buffer has drained. With no closed packet

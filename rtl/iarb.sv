@@ -54,6 +54,8 @@ module iarb
   logic [DATA_BITS-1:0] fifo_read_data;
   logic                 fifo_empty;
   logic                 fifo_room;
+  logic                 fifo_drained;
+  logic                 wait_stop;
   logic                 fifo_replay;
   logic                 core_clean;
 
@@ -196,6 +198,7 @@ module iarb
     .read_data        (fifo_read_data),
     .empty            (fifo_empty),
     .room             (fifo_room),
+    .drained          (fifo_drained),
     .replay           (fifo_replay),
     .core_clean       (core_clean),
     .test_enable      (scan_en)
@@ -212,7 +215,9 @@ module iarb
     .rx_reset_in_core     (rx_reset_in_core),
     .fifo_empty           (fifo_empty),
     .fifo_room            (fifo_room),
+    .fifo_drained         (fifo_drained),
     .fifo_replay          (fifo_replay),
+    .wait_stop            (wait_stop),
     .core_clean           (core_clean),
     .write_valid          (buffer_write_valid),
     .write_line           (buffer_write_line),
@@ -371,6 +376,7 @@ module iarb
     .free_chan      (free_chan),
     .open_channels  (open_channels),
     .free_lines     (free_lines),
+    .wait_stop      (wait_stop),
     .cfg_address    (cfg_address),
     .cfg_read       (cfg_read),
     .cfg_write      (cfg_write),

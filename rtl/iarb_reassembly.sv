@@ -12,7 +12,9 @@ module iarb_reassembly
   input  logic                 rx_reset_in_core,
   input  logic                 fifo_empty,
   input  logic                 fifo_room,
+  input  logic                 fifo_drained,
   output logic                 fifo_replay,
+  output logic                 wait_stop,
   output logic                 core_clean,
   output logic                 write_valid,
   output logic [LINE_BITS-1:0] write_line,
@@ -278,10 +280,24 @@ module iarb_reassembly
 
   assign any_free = next_free_valid[0][0] || next_free_valid[0][1] || next_free_valid[1][0] || next_free_valid[1][1];
 
-  // Let a burst that finds no line wait while a discarded packet still holds lines, because the walk
-  // frees them a few cycles later. The FIFO reads the word again, and the word behind it is squashed.
-  assign wait_line = need_line && !any_free && discards_held != 10'd0 && fifo_room && clean_state == CLEAN_RUN;
+  // Let a burst that finds no line wait while a discarded packet still holds lines, however long the
+  // packets granted before the discard hold the NPU bus. The FIFO reads the word again, and the word
+  // behind it is squashed. Every channel is stopped from the wait's first cycle, so after the RX
+  // layer's reaction time the FIFO fills no further and the 48-word bound applies only to that cycle.
+  assign wait_line = need_line && !any_free && discards_held != 10'd0 && (fifo_room || wait_stop)
+                   && clean_state == CLEAN_RUN;
   assign fifo_replay = wait_line;
+
+  // Stop every channel during a wait and until the FIFO has drained after it
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      wait_stop <= 1'b0;
+    end else if (wait_line) begin
+      wait_stop <= 1'b1;
+    end else if (fifo_drained) begin
+      wait_stop <= 1'b0;
+    end
+  end
 
   assign start_drop = start && !wait_line && (!any_free || double_blocked);
   assign discard = append && !any_free && !wait_line;

@@ -20,6 +20,7 @@ module iarb_rx_fifo
   output logic [DATA_BITS-1:0] read_data,
   output logic                 empty,
   output logic                 room,
+  output logic                 drained,
   input  logic                 replay,
   input  logic                 core_clean,
 
@@ -222,12 +223,14 @@ module iarb_rx_fifo
     end
   end
 
-  // Let a word wait for a line only while the FIFO holds fewer than 48 words
+  // Measure the words held for the wait and its stop
   always_ff @(posedge read_clock) begin
     if (core_reset) begin
       room <= 1'b0;
+      drained <= 1'b1;
     end else begin
       room <= gray_to_binary(write_gray_in_core) - kept_pointer < POINTER_BITS'(48);
+      drained <= gray_to_binary(write_gray_in_core) - kept_pointer <= POINTER_BITS'(4);
     end
   end
 

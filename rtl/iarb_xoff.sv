@@ -16,6 +16,7 @@ module iarb_xoff
   input  logic [CHAN_BITS-1:0] free_chan,
   input  logic [CHANNELS-1:0]  open_channels,
   input  logic [9:0]           free_lines,
+  input  logic                 wait_stop,
 
   input  logic [15:0]          cfg_address,
   input  logic                 cfg_read,
@@ -365,7 +366,7 @@ module iarb_xoff
       stop_core <= '1;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        stop_core[c] <= threshold_stop[c] || (buffer_low && (packets_waiting || !open_channels[c]));
+        stop_core[c] <= threshold_stop[c] || wait_stop || (buffer_low && (packets_waiting || !open_channels[c]));
       end
     end
   end

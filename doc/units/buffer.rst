@@ -126,12 +126,17 @@ A bad packet that closes is counted once in ERROR_COUNT. A discarded packet is c
 DISCARD_COUNT.
 
 A burst that needs a line waits when no list offers one and a discarded packet still holds
-lines, because the walk frees them a few cycles later. The reassembly counts the discarded
+lines, because the walk frees them once the packets granted before the discard have left. The reassembly counts the discarded
 packets whose last line is not yet freed (``free_discard_end`` from the issue engine). A waiting
 burst changes nothing in stage 1. It raises ``fifo_replay``, which sends the FIFO's read pointer
 back to the word, and the word in stage 0 is dropped with it. The FIFO reads both again, so the
-burst is decided again four cycles later. The wait ends when a line is free, when the FIFO holds
-48 words (``fifo_room`` at 0), or when an rx reset begins.
+burst is decided again four cycles later. The wait ends when a line is free or when an rx reset begins.
+The reassembly raises ``wait_stop`` from the first cycle of a wait and holds it until the FIFO
+holds 4 words or fewer (``fifo_drained``), and the XOFF unit stops every channel while it is 1.
+The FIFO then takes at most the 55 bursts of the XOFF loop without the FIFO and the
+reassembly, on top of the few words that it holds when the wait begins. Only in the first
+cycle of a wait, before ``wait_stop`` is set, does the wait also need ``fifo_room``, which
+keeps a wait that starts on a FIFO of 48 words or more from starting at all.
 
 Bank and link RAM choice
 ~~~~~~~~~~~~~~~~~~~~~~~~

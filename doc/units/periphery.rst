@@ -49,8 +49,10 @@ which is the word in stage 1. The words in the read pipeline are dropped and rea
 kept pointer advances only when stage 1 takes a word without ``replay``, and its Gray copy is
 the one that the rx side sees, so a slot is written again only after its word has been taken.
 ``room`` is 1 while the core sees fewer than 48 words between the synchronized write pointer and
-the kept pointer. A burst waits only while ``room`` is 1, so the FIFO stays 16 words short of
-full, and the XOFF loop's 64 FIFO words still bound it. Macro 8 holds the sideband (bits 575:512) and is read
+the kept pointer, and ``drained`` while it sees 4 or fewer. A wait starts only while ``room``
+is 1, and every channel is stopped from its first cycle until ``drained`` (Buffer manager,
+section Reassembly), so an RX layer that obeys XOFF fills the FIFO only with the bursts that it
+sends within its reaction time. Macro 8 holds the sideband (bits 575:512) and is read
 first. Its output is registered in ``read_sideband`` in the cycle after the read, because the
 macro does not hold it any longer. The eight data macros are read two cycles after it, at the
 edge that ends the cycle of ``read_valid``, from a data pointer of their own. Their output is
@@ -193,8 +195,8 @@ t          The enqueue, the free and a threshold write on the configuration bus 
            threshold write also registers the old and new threshold.
 t+1        Each port writes the new excess of its channel, and a threshold write writes the
            threshold.
-t+2        Every flag is computed from excess bits 9 and 8, RESERVE, free_lines and
-           open_channels, and registered.
+t+2        Every flag is computed from excess bits 9 and 8, RESERVE, free_lines,
+           open_channels and the reassembly's wait_stop, and registered.
 rx +2      The flag passes its own two-flop synchronizer into rx_clk.
 rx +1..16  The flag leaves in xoff_word when its slot comes.
 =========  ================================================================================
