@@ -28,17 +28,19 @@ set pair_x0 [expr {$fifo_x0 - $macro_halo - $pair_width - 0.088}]
 set offset_dbu [expr {round([ord::microns_to_dbu [expr {$pair_x0 - $core_x0}]]) % round([ord::microns_to_dbu $strap_pitch])}]
 set m5_offset [ord::dbu_to_microns $offset_dbu]
 puts [format "pdn: M5 pairs every %.1f um from x = %.3f um, one at %.3f um beside the FIFO halo at %.3f um" \
-  $strap_pitch [expr {$core_x0 + $m5_offset}] $pair_x0 [expr {$fifo_x0 - $macro_halo}]]
+  [expr {$strap_pitch / 2}] [expr {$core_x0 + $m5_offset}] $pair_x0 [expr {$fifo_x0 - $macro_halo}]]
 
 # Standard cell grid
-# M5 and M6 keep the stock widths and the 10.8 um pitch of the earlier grid,
-# so that M2 to M4 carry no more via stacks than before. M7 straps every
+# M5 pairs stand every 5.4 um, half the pitch of M6 and M7, since the clock
+# tree's macro and trunk buffers gather beside the macro halos, where one
+# pair every 10.8 um left a drop estimate of 23.9 mV against 14.3 mV with
+# the second pair (runs ir-02 and grt-09). M7 straps every
 # 10.8 um take about 11% of M7. M8 and M9 carry no signals, so they take a
 # dense mesh of 1.6 um straps, and every M9 strap is a block pin.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2}] -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch $strap_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch $strap_pitch -offset 1.0
