@@ -173,11 +173,12 @@ cycle, across packet boundaries too, except for these empty cycles:
 * A read of a link entry that is refused, because the entry writes waiting for that link RAM
   take its port, can cost one cycle for each cycle of refusal.
 * A configuration packet leaves line by line as its commands run. Without contention its first
-  word leaves 24 + max(k, 1) clk_core cycles after the rx_clk edge that takes its EOP burst,
-  where k is the number of commands in its first line, and each later word max(k, 1) + 7 cycles
-  after the word before it, where k counts the commands of that word's line. A line of eight
-  commands therefore takes 15 cycles, and a packet of 64 commands ends 137 cycles after its
-  EOP.
+  word leaves within 25 + max(k, 1) clk_core cycles after the rx_clk edge that takes its EOP
+  burst, where k is the number of commands in its first line, and each later word max(k, 1) + 7
+  cycles after the word before it, where k counts the commands of that word's line. The phase
+  of the two clocks decides whether the first word takes the 25th cycle. A line of eight
+  commands therefore takes 15 cycles, and a packet of 64 commands ends within 138 cycles after
+  its EOP.
 
 Scheduling
 ----------
