@@ -79,7 +79,12 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 lassign [report_slack "global route"] setup hold
 set stage_start [clock seconds]
-repair_design
+
+# Repair slew and capacitance with a margin
+# The extraction gives nets above 10 fF 14% more capacitance than this
+# estimate (run rc-01), and without a margin 342 pins ended over the slew
+# limit at SS after routing, the worst by 32% (run signoff-04).
+repair_design -slew_margin 25 -cap_margin 20
 if {!$::env(SETUP_REPAIR)} {
   puts "route: setup repair skipped (SETUP_REPAIR=0)"
 } elseif {$setup > -200.0} {

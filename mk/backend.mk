@@ -22,7 +22,8 @@ eco: $(FLOW_DIR)/eco.odb
 gds: $(FLOW_DIR)/final.gds
 
 # Global routing and repair on its parasitics
-GRT_INPUTS := flow/grt.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc
+GRT_INPUTS := flow/grt.tcl flow/grt_hold.tcl flow/timing_views.tcl flow/floorplan_rules.tcl \
+	constraints/func.sdc constraints/shift.sdc
 
 # GRT_HOLD_MARGIN is the hold margin of the repair on global-route
 # parasitics, in ps. At 30 ps the clock-stage database of run grt-03 had
@@ -30,11 +31,17 @@ GRT_INPUTS := flow/grt.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constr
 # the ECO stage repairs hold again on the routed parasitics.
 GRT_HOLD_MARGIN ?= 15
 
+GRT_HOLD_RUN := $(BACKEND_ENV) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) $(BACKEND_OPENROAD) flow/grt_hold.tcl
+
 $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb FORCE
 	$(call stamp,$(FLOW_DIR)/cts.odb $(GRT_INPUTS),GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) SETUP_REPAIR=$(SETUP_REPAIR))
 
+# Repair hold again with one corner loaded, in each view that sign-off judges
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
 	$(call run_stage,grt,$(BACKEND_ENV) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) SETUP_REPAIR=$(SETUP_REPAIR) $(BACKEND_OPENROAD) flow/grt.tcl)
+	$(call run_stage,grt_hold_func_FF,HOLD_MODE=func HOLD_CORNER=FF $(GRT_HOLD_RUN))
+	$(call run_stage,grt_hold_func_SS,HOLD_MODE=func HOLD_CORNER=SS $(GRT_HOLD_RUN))
+	$(call run_stage,grt_hold_shift_FF,HOLD_MODE=shift HOLD_CORNER=FF $(GRT_HOLD_RUN))
 
 # Detailed routing, in a process of its own
 ROUTE_INPUTS := flow/route.tcl flow/floorplan_rules.tcl
