@@ -246,7 +246,9 @@ free lines. The model keeps no such check, since discard is the specified outcom
 Bench case: four channels send 9,216-byte packets interleaved burst by burst with npu_ready at 1
 and XOFF obeyed. At 512 lines the four are open with 128 lines each and no flag is set, so the
 129th burst of the first channel discards its packet. Expect DISCARD_COUNT 1, DROP_COUNT 15 for
-the rest of that packet, and the other three packets delivered whole.
+the rest of that packet, and the other three packets delivered whole. The outcome is the same
+when a packet granted before the discard waits for npu_ready, because the bursts that need a
+line wait for as long as it holds the discarded packet's lines back.
 
 Finding 2: enqueue and grant in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

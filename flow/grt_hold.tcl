@@ -3,7 +3,8 @@
 # With SS and FF loaded together, an input delay that counts from a
 # reference pin takes that pin's slow latency at FF too, so the global-route
 # repair passed rx_data inputs that sign-off, one corner at a time, found
-# 8.9 ps short at FF, and scan_in[0] 4.7 ps short at SS (run signoff-04).
+# 8.9 ps short at FF, and scan_in[0] 4.7 ps short at SS and 5.8 ps at TT
+# (run signoff-04).
 # The same global route read with FF alone showed 5.1 ps misses at these
 # inputs. This stage repairs hold again with one corner loaded, once for
 # each corner and mode that make names, on the global-route estimate.

@@ -41,6 +41,7 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
 	$(call run_stage,grt,$(BACKEND_ENV) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) SETUP_REPAIR=$(SETUP_REPAIR) $(BACKEND_OPENROAD) flow/grt.tcl)
 	$(call run_stage,grt_hold_func_FF,HOLD_MODE=func HOLD_CORNER=FF $(GRT_HOLD_RUN))
 	$(call run_stage,grt_hold_func_SS,HOLD_MODE=func HOLD_CORNER=SS $(GRT_HOLD_RUN))
+	$(call run_stage,grt_hold_func_TT,HOLD_MODE=func HOLD_CORNER=TT $(GRT_HOLD_RUN))
 	$(call run_stage,grt_hold_shift_FF,HOLD_MODE=shift HOLD_CORNER=FF $(GRT_HOLD_RUN))
 
 # Detailed routing, in a process of its own
