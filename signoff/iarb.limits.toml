@@ -9,7 +9,9 @@ kit = "asap7"
 cells = 280000
 
 [limits]
-ir_drop_pct = 2
+# The block's share of the 2% static drop per rail. The drops of the block's
+# and the chip's grids add, and the plan leaves 0.75% to the chip (Power).
+ir_drop_pct = 1.25
 
 [timing]
 # Longest set_max_delay on a crossing or asynchronous input: one clk_core period

@@ -119,10 +119,8 @@ later make command, since they are part of the stages' stamps.
 
 The tools are the machine's Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
 pytest, and the `signoff` command, which is the project's sign-off: only SIGNOFF PASS is signed off. Sign-off's ir
-check holds each rail to the specification's 2%, but it cannot hold the block to its 1.25% share: `signoff
-validate` refuses a tighter `ir_drop_pct` in `[limits]` beside the locked limits file, and a goal on the figure
-fails every partial run that does not measure it. `make ir` judges the flow's own estimate against 8.75 mV in
-its place, and the pending row ir-block-share keeps the item open. The ASAP7
+check holds each rail to the block's 1.25% share (8.75 mV) of the 2% drop, which the locked limits file sets, and
+`make ir` holds the flow's own estimate after the clock stage to the same share. The ASAP7
 platform is read from `$FLOW_HOME/platforms/asap7`, and `build/` may be a link to a folder elsewhere.
 
 ## Hand-off
