@@ -1895,6 +1895,7 @@ module iarb_tb #(
     queue_packet(157, 64);
     audit("exhaustion");
     interleaved_exhaustion(5);
+    held_discard(4);
   endtask
 
   // Four jumbo packets interleaved burst by burst hold all 512 lines after 128 bursts each, with
@@ -1931,6 +1932,100 @@ module iarb_tb #(
       end
       audit($sformatf("exhaustion round %0d", round + 1));
     end
+    bubble_check = 1'b1;
+  endtask
+
+  // A discard granted behind a packet that waits for npu_ready. Channel E holds 11 lines of an open
+  // packet, A to D fill the buffer to 511 lines burst by burst, and E's EOP takes the last line, so
+  // E is granted and waits for npu_ready. A's 126th burst finds no line and discards A, whose lines
+  // come back only after E has left. B, C and D must wait for them and complete, and A's last 18
+  // bursts are dropped. The variants move the calendar slot and the rx_clk phase at which E starts,
+  // so that A to D see their flags early or late, and the RX layer reacts in 32 or 31 cycles.
+  task automatic held_discard(int variants);
+    int first_chans[4] = '{200, 100, 224, 40};
+    int start_slots[4] = '{0, 13, 10, 2};
+    int start_phases[4] = '{0, 280, 560, 840};
+    for (int variant = 0; variant < variants; variant++) begin
+      held_discard_round(variant + 1, first_chans[variant % 4], start_slots[variant % 4], start_phases[variant % 4],
+                         REACTION_LIMIT - variant % 2);
+    end
+  endtask
+
+  task automatic held_discard_round(int variant, int first_chan, int start_slot, int start_phase, int reaction_time);
+    int chans[5];
+    longint edge_offset;
+    longint sop_rx_cycle;
+    longint eop_rx_cycle;
+    longint late_bursts;
+    traffic_defaults();
+    reaction_cycles = reaction_time;
+    pick_mode = PICK_ROUND_ROBIN;
+    bubble_check = 1'b0;
+    for (int index = 0; index < 5; index++) begin
+      chans[index] = first_chan + index;
+    end
+
+    // Start E after a known calendar slot, on an rx_clk edge start_phase to start_phase + 80 ps after a clk_core edge
+    do begin
+      @(posedge rx_clk);
+      edge_offset = ($time - core_edge_ps) % core_period_ps;
+    end while (prev_slot != start_slot || edge_offset < start_phase || edge_offset >= start_phase + 80);
+    note($sformatf("held discard %0d: E is channel %0d, A to D are %0d to %0d, reaction %0d, after slot %0d, %s",
+                   variant, chans[0], chans[1], chans[4], reaction_time, start_slot,
+                   $sformatf("rx_clk edge %0d ps after clk_core edge", edge_offset)));
+    ready_mode = READY_LOW;
+    queue_packet(chans[0], 11 * LINE_BYTES, -1, -1, 1'b1, 1'b0);
+    wait_sent();
+    sop_rx_cycle = last_burst_rx_cycle - 10;
+
+    // Fill 500 more lines, A1, B1, C1, D1, A2 and so on
+    pick_pointer = 0;
+    for (int index = 1; index < 5; index++) begin
+      queue_packet(chans[index], 125 * LINE_BYTES, -1, -1, 1'b1, 1'b0);
+    end
+    wait_sent();
+
+    // Close E on the last free line
+    queue_burst(chans[0], 1'b0, 1'b1, 0, 1'b0);
+    wait_sent();
+    eop_rx_cycle = last_burst_rx_cycle;
+    if (eop_rx_cycle - sop_rx_cycle != 511) begin
+      fail($sformatf("held discard %0d: E's EOP went out in cycle %0d of the phase, not 512", variant,
+                     eop_rx_cycle - sop_rx_cycle + 1));
+    end
+
+    // Send the rest of A to D as XOFF allows, from A's burst that discards its packet
+    discard_chan = chans[1];
+    discard_seq = queue_seq[chans[1]];
+    pick_pointer = 0;
+    for (int index = 1; index < 5; index++) begin
+      queue_packet(chans[index], 19 * LINE_BYTES, -1, -1, 1'b0, 1'b1);
+    end
+    rx_cycles(1500);
+    late_bursts = 76;
+    for (int index = 1; index < 5; index++) begin
+      late_bursts -= longint'(pending[chans[index]].size());
+    end
+    note($sformatf("held discard %0d: %0d bursts after E's EOP before XOFF stopped A to D", variant, late_bursts));
+    xoff_ones = 0;
+    count_xoff_ones = 1'b1;
+    rx_cycles(16);
+    count_xoff_ones = 1'b0;
+    if (xoff_ones != 256) begin
+      fail($sformatf("held discard %0d: %0d of 256 XOFF flags at 1 while E waits and no line is free", variant,
+                     xoff_ones));
+    end
+
+    // Raise npu_ready 3,000 rx_clk cycles after the start
+    while (rx_cycle < sop_rx_cycle + 2999) begin
+      @(posedge rx_clk);
+    end
+    ready_mode = READY_HIGH;
+    wait_drained(3000);
+    if (discard_chan >= 0) begin
+      fail($sformatf("held discard %0d: burst %0d of channel %0d was never taken", variant, discard_seq, discard_chan));
+    end
+    audit($sformatf("held discard %0d", variant));
     bubble_check = 1'b1;
   endtask
 
