@@ -134,7 +134,8 @@ burst is decided again four cycles later. The wait ends when a line is free or w
 The reassembly raises ``wait_stop`` from the first cycle of a wait and holds it until the FIFO
 holds 4 words or fewer (``fifo_drained``), and the XOFF unit stops every channel while it is 1.
 The FIFO then takes at most the 55 bursts of the XOFF loop without the FIFO and the
-reassembly, on top of the few words that it holds when the wait begins. Only in the first
+reassembly, on top of the 7 or so words that it holds when the wait begins. The bench's
+held-discard rounds fill it to 53 words at most (run buffer-02). Only in the first
 cycle of a wait, before ``wait_stop`` is set, does the wait also need ``fifo_room``, which
 keeps a wait that starts on a FIFO of 48 words or more from starting at all.
 
