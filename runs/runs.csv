@@ -76,3 +76,4 @@ eco-05,2026-12-26,ba2591b,eco on route-15 (repair -29.0; router stopped after tw
 signoff-04,2026-12-26,0a477a5,sign-off on the GDS of route-15 without the ECO,-98.4,-25890,,,,-8.9,0,0,28915.6,206283
 eco-06,2026-12-26,b657670,eco trial (narrower reroute; stopped by a second DRT-1231),-29.0,-166.4,,,,,,14840,,
 buffer-02,2026-12-27,98351bb,RTL and bench (discard behind a packet held by npu_ready),,,,,,,,,,
+grt-11,2026-12-27,4bd5269,global route (grid B; slew margin; hold at one corner),-27.4,-588.4,,,,15.0,0,,,
