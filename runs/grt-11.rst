@@ -49,17 +49,17 @@ What the tools said
    grt_hold: func TT after repair: worst hold 15.5 ps, worst setup 97.8 ps
    grt_hold: shift FF after repair: worst hold 15.0 ps, worst setup 718.0 ps
 
-==================================  ========================  ========================
-Figure                              grt-07 (commit 27a3cd0)   grt-11 (commit 4bd5269)
-==================================  ========================  ========================
-Setup after placement               -29.4 ps                  -18.4 ps
-Setup after the clock-stage repair  -34.6 ps                  -12.3 ps
-Setup at global route, unrepaired   -76.3 ps                  -96.9 ps
-Setup after the global-route repair -0.9 ps                   -27.4 ps (TNS -588.4 ps)
-Hold after the global-route stages  13.8 ps (both corners)    15.0 ps at FF alone
-Global-route stage                  2,364 s                   3,542 s, then 542 s at
-                                                              one corner
-==================================  ========================  ========================
+===================================  ========================  ==========================
+Figure                               grt-07 (commit 27a3cd0)   grt-11 (commit 4bd5269)
+===================================  ========================  ==========================
+Setup after placement                -29.4 ps                  -18.4 ps
+Setup after the clock-stage repair   -34.6 ps                  -12.3 ps
+Setup at global route, unrepaired    -76.3 ps                  -96.9 ps
+Setup after the global-route repair  -0.9 ps                   -27.4 ps (TNS -588.4 ps)
+Hold after the global-route stages   13.8 ps (both corners)    15.0 ps (FF alone)
+Global-route stage                   2,364 s                   3,542 s, and 542 s at one
+                                                               corner
+===================================  ========================  ==========================
 
 What it shows
 -------------
