@@ -56,9 +56,9 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 # Timing ECO on the routed database, which passes a clean one through
 ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc
 
-# ECO=0 passes the routed database through unrepaired, so that a run short
-# of time reaches GDS; its hold misses then stand in the sign-off run.
-ECO ?= 1
+# The routed database passes through unrepaired unless ECO=1, since the ECO
+# router has not finished the route of a repair on this netlist (run eco-05).
+ECO ?= 0
 
 # ECO_REPAIR=0 runs the stage without timing repair, so that its router
 # only finishes a route that DRT_END_ITER ended early.
