@@ -265,10 +265,13 @@ scan_clk met, and 1.6398e5 cells in the sign-off size check (run gate-04). From 
 change needs a reason from a report, a review row or a failing test, and is recorded with it in
 ``runs/``. The bench and its runs may grow after the freeze.
 
-One change has been made since, at commit 601c215: the read register keeps the walk's tail line
-until its link read is accepted, and a burst that finds no line waits for the lines of a
-discarded packet (run buffer-01). Two bench cases lost or corrupted packets without it. The
-repaired netlist has 164,290 cells and fills 52.1% of the core (run grt-07).
+Two changes have been made since, both to the line buffer, each for a bench case that lost
+packets with legal input. At commit 601c215 the read register keeps the walk's tail line until
+its link read is accepted, and a burst that finds no line waits for the lines of a discarded
+packet (run buffer-01). At commit 98351bb that wait lasts until a line is free, with every
+channel stopped, however long the packets granted before the discard take to leave (run
+buffer-02). The netlist of commit 98351bb has 164,437 cells and fills 52.2% of the core (run
+grt-11).
 
 This is the second freeze. The first, at commit 5750f94, was followed by changes that each had a
 run behind it: the last line's link RAM (run links-01), the size cuts (run size-03), the shorter
