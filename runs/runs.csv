@@ -77,3 +77,4 @@ signoff-04,2026-12-26,0a477a5,sign-off on the GDS of route-15 without the ECO,-9
 eco-06,2026-12-26,b657670,eco trial (narrower reroute; stopped by a second DRT-1231),-29.0,-166.4,,,,,,14840,,
 buffer-02,2026-12-27,98351bb,RTL and bench (discard behind a packet held by npu_ready),,,,,,,,,,
 grt-11,2026-12-27,4bd5269,global route (grid B; slew margin; hold at one corner),-27.4,-588.4,,,,15.0,0,,,
+mutants-07,2026-12-27,414d264,function checks (bench, coverage, mutants),,,,,,,,,,
