@@ -78,3 +78,4 @@ eco-06,2026-12-26,b657670,eco trial (narrower reroute; stopped by a second DRT-1
 buffer-02,2026-12-27,98351bb,RTL and bench (discard behind a packet held by npu_ready),,,,,,,,,,
 grt-11,2026-12-27,4bd5269,global route (grid B; slew margin; hold at one corner),-27.4,-588.4,,,,15.0,0,,,
 mutants-07,2026-12-27,414d264,function checks (bench, coverage, mutants),,,,,,,,,,
+route-16,2026-12-27,4bd5269,detailed route (0 violations after 36 passes),,,,,,,,0,,
