@@ -27,6 +27,20 @@ What the tool said
 
 The peak was 32.2 GB. Iterations 0 to 2 took about 21 minutes each and the rest 1 to 9 minutes.
 
+The finish stage took 652 s, and the flow's final reports on its own extraction of the GDS::
+
+   final func clk_core setup SS: wns -122.1 ps, tns -27845.0 ps, 1042 failing endpoints
+   final func clk_core hold SS: wns 10.1 ps, tns 0.0 ps, 0 failing endpoints
+   final func clk_core hold FF: wns -0.0 ps, tns -0.0 ps, 1 failing endpoints
+   final func rx_clk setup SS: wns 169.3 ps, tns 0.0 ps, 0 failing endpoints
+   final func rx_clk hold FF: wns 1.4 ps, tns 0.0 ps, 0 failing endpoints
+   final shift scan_clk hold FF: wns -0.0 ps, tns -0.0 ps, 1 failing endpoints
+   max slew at SS: 19 pins over 320 ps, the worst _295582_/A at 369.55 ps
+
+These reports load SS and FF together. The same reports of the previous netlist's GDS gave setup
+-98.4 ps and rx_clk hold -1.8 ps at FF (run signoff-04). Sign-off found 342 pins over the slew
+limit at SS there. The flow's slew report of that GDS was not kept.
+
 Result
 ------
 

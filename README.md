@@ -16,9 +16,11 @@ bus (run buffer-02). The outline is fixed at 223.560 x 335.340 um (74,969 um2), 
 
 **Layout of commit 98351bb.** It is placed, clocked and globally routed with no overflow (run grt-11), on a
 grid with an M5 pair every 5.4 um, with a 25% slew margin in the global-route repair and hold repaired again
-with one corner loaded in each view. Setup at SS is -27.4 ps after the global-route repair and hold +15.0 ps
-at FF alone. Its detailed route (run route-16) had not finished when this was written, so it has no GDS and
-sign-off has not read it.
+with one corner loaded in each view. It routes with 0 violations after 36 router passes in 169 minutes (run
+route-16), and went to GDS without the ECO. The flow's own extraction of that GDS gives clk_core setup -122.1 ps
+at SS over 1,042 endpoints, hold -0.0 ps at one endpoint at FF in each mode, and 19 pins over the slew limit at
+SS, the worst at 369.6 ps (run route-16). Sign-off run signoff-05 started on this GDS at 05:55 UTC and had not
+ended when this was written.
 
 **Sign-off of the previous netlist.** The last sign-off run, signoff-04, read the GDS of commit 601c215's
 route (run route-15, 0 router violations, without the ECO). It ended with SIGNOFF FAIL: 22 checks pass, among
