@@ -44,9 +44,9 @@ with tag_stage_one off its offset by up to 43 ps, and idle power is 36.3% of ful
 
 ![Routed layout of iarb](doc/layout.png)
 
-The picture is the GDS of commit 601c215's route of run route-15, without the ECO, that sign-off run
-signoff-04 read (commit 0a477a5, drawn by `flow/layout_image.py` with the command of `make layout-image`): M2
-to M7 in colour, the 19 macros, which have no layout in the kit, in grey outline.
+The picture is the GDS of commit 98351bb's route of run route-16, without the ECO (flow at commit 4bd5269,
+drawn by `flow/layout_image.py` with the command of `make layout-image`): M2 to M7 in colour, the 19 macros,
+which have no layout in the kit, in grey outline.
 
 ## Targets and results
 
