@@ -14,33 +14,26 @@ line is free, with every channel stopped, however long the packets granted befor
 bus (run buffer-02). The outline is fixed at 223.560 x 335.340 um (74,969 um2), and the netlist of commit
 98351bb, 164,437 cells, fills 52.2% of its core.
 
-**Layout of commit 98351bb.** It is placed, clocked and globally routed with no overflow (run grt-11), on a
-grid with an M5 pair every 5.4 um, with a 25% slew margin in the global-route repair and hold repaired again
-with one corner loaded in each view. It routes with 0 violations after 36 router passes in 169 minutes (run
-route-16), and went to GDS without the ECO. The flow's own extraction of that GDS gives clk_core setup -122.1 ps
-at SS over 1,042 endpoints, hold -0.0 ps at one endpoint at FF in each mode, and 19 pins over the slew limit at
-SS, the worst at 369.6 ps (run route-16). Sign-off run signoff-05 started on this GDS at 05:55 UTC and had not
-ended when this was written.
+**Layout.** The netlist of commit 98351bb is placed, clocked and globally routed with no overflow (run
+grt-11), on a grid with an M5 pair every 5.4 um, with a 25% slew margin in the global-route repair and hold
+repaired again with one corner loaded in each view. It routes with 0 violations after 36 router passes in 169
+minutes (run route-16) and goes to GDS without the ECO. Sign-off run signoff-05 read that GDS. DRC, LVS, the
+grid, placement, parasitics, corners, power, gate-level simulation, equivalence, crossings and the function
+checks pass, and capacitance passes in every view. These items stand open, each in a row of `signoff/pending`:
 
-**Sign-off of the previous netlist.** The last sign-off run, signoff-04, read the GDS of commit 601c215's
-route (run route-15, 0 router violations, without the ECO). It ended with SIGNOFF FAIL: 22 checks pass, among
-them DRC, LVS, routing's opens and shorts, the grid, gate-level simulation, equivalence, crossings and the
-function checks, and drc, routing and clocks failed only on pending rows that are gone. These items stand
-open, each in a row of `signoff/pending`:
-
-- **Setup** misses by 98.4 ps at SS over 1,244 of 58,301 endpoints, through the scheduler's tag logic; TT and
+- **Setup** misses by 122.1 ps at SS over 1,043 of 58,305 endpoints, through the scheduler's tag logic; TT and
   FF pass. The global-route estimate gives the routed nets there 15 to 35% too little capacitance (run rc-01),
   and with a fifth more the global-route repair stops at -55.6 ps (run grt-10), so meeting SS needs shorter
   paths through that logic or more time for them in the clock schedule.
-- **Hold** misses by 4.7 to 8.9 ps at scan_in[0] and ten rx_data inputs, and by 1.8 ps at four data pins of an
-  rx FIFO macro in shift mode at FF. The input misses were hidden from the flow's two-corner repair, which run
-  grt-11 now repeats at one corner at a time.
-- **Slew and capacitance**: 342 pins over the 320 ps slew limit at SS, the worst at 423 ps, and two outputs
-  over their capacitance.
-- **IR drop** is 2.09% on VDD and 2.24% on VSS at clock buffers, against the block's 1.25% share of the 2%.
+- **Hold** misses at one endpoint in each of three views: by 0.01 ps at a scheduler scan input at FF in both
+  modes, and by 1.6 ps at scan_in[14] in shift mode at SS. The rx inputs that missed by up to 8.9 ps on the
+  previous layout pass.
+- **Slew**: 19 pins over the 320 ps limit at SS, the worst at 369.6 ps, 4 at TT and 2 at FF.
+- **IR drop** on VDD is 1.36% (9.49 mV) against the block's 1.25% share of the 2%. VSS passes at 1.20%.
 
-The project's own checks add two misses on that GDS: the clk_core tree reaches 437 ps at SS against 350 ps,
-with tag_stage_one off its offset by up to 43 ps, and idle power is 36.3% of full load against 15%.
+The project's own checks add three misses: the clk_core tree reaches 411 ps at SS against 350 ps, its skew
+outside the scheduled offsets is 82 ps against 80, with tag_stage_one off its offset by up to 56 ps and
+line_buffer_read by 24 ps, and idle power is 35.5% of full load against 15%.
 
 ![Routed layout of iarb](doc/layout.png)
 
@@ -50,14 +43,13 @@ which have no layout in the kit, in grey outline.
 
 ## Targets and results
 
-Every figure is of commit 601c215's netlist unless it names run buffer-02 or grt-11, which are of commit
-98351bb. "Sign-off" figures come from run signoff-04: `make signoff ECO=0 THREADS=14 BACKEND_THREADS=12` at
-commit 0a477a5, on the GDS of run route-15 without the ECO. "Own" figures come from the project's own checks
-in the same run.
+Every figure is of the netlist of commit 98351bb. "Sign-off" figures come from run signoff-05: `make signoff
+ECO=0 ROUTE_ANYWAY=1 THREADS=14` with the flow of commit 4bd5269, on the GDS of run route-16 without the ECO.
+"Own" figures come from the project's own checks in the same run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| RX throughput | 1000 words per 1000 rx_clk cycles | 1000 | sign-off bench, run mutants-07 (commit 414d264) |
+| RX throughput | 1000 words per 1000 rx_clk cycles | 1000 | sign-off bench, run signoff-05 |
 | NPU throughput, backlogged | 1000 words per 1000 clk_core cycles | 1000 | the same run |
 | Grants, single-line packets | 1000 per 1000 clk_core cycles | 1000 | the same run |
 | Grants, one channel alone | 1000 per 1000 clk_core cycles | 1000 | the same run |
@@ -65,26 +57,26 @@ in the same run.
 | Tag loop | at most 10 clk_core cycles | 7; the same at 14, 16 and 18 tag bits | the same run; run widths-01 (commit f33b2b0) |
 | Setup, clk_core, after placement | at least -56 ps at SS, ideal clocks with the offsets | -18.4 ps (50 endpoints, TNS -332.1 ps) | placement report, run grt-11 (commit 4bd5269) |
 | Setup, rx_clk and scan_clk, after placement | slack 0 | +258.5 ps and +4,878.5 ps | run grt-11 |
-| Setup, final | slack 0 at SS, TT and FF | clk_core -98.4 ps at SS over 1,244 endpoints (TNS -25.89 ns) (open); +74.8 ps at TT, +144.4 ps at FF; shift mode +4.9 ns; -29.0 ps at SS after the ECO's sizing, which its router could not route; -27.4 ps after the global-route repair of commit 98351bb's netlist | sign-off slack, run signoff-04; ECO stage, run eco-05; run grt-11 |
-| Hold, func and shift | slack 0 | func -4.7 ps at SS and -5.8 ps at TT (scan_in[0]), -8.9 ps at FF (ten rx_data inputs); shift -1.8 ps at FF (four pins of an rx FIFO macro), met at SS and TT (open); +15.0 ps at FF alone after global route on commit 98351bb's netlist | sign-off slack, run signoff-04; run grt-11 |
-| Recovery | slack 0 | +46.1 ps at SS (core_rst_n) | sign-off slack, run signoff-04 |
-| Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC; early sign-off passes; output setup and hold pass at every corner | run place-07; CI's early step; run signoff-04 |
-| Slew and capacitance | within the library limits | 342 pins over the slew limit at SS (worst 422.8 ps against 320), 2 outputs over capacitance (29.05 fF against 23.04) (open); clock slew 42.4 ps at TT (limit 60) | sign-off electrical and clocks, run signoff-04 |
-| Insertion delay at SS | 350 ps | clk_core 437 ps (open), rx_clk 296 ps; clk_core 379 ps with placement parasitics on the clock stage of commit 98351bb's netlist | own clock report, run signoff-04; clock report on the clock-stage database of run grt-11 |
-| Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew outside the offsets clk_core 75 ps at SS, 74 ps at FF, rx_clk 40 ps; tag_stage_one off by up to 43 ps and line_buffer_read by up to 24 ps (open), link_read within 14 ps; sign-off's port skew 34.6 ps (limit 55.6) | own clock report and sign-off clocks, run signoff-04 |
-| Hold buffers | at most 10% of cell area | 2.6% (10,318 cells, shift-mode hold buffers included) | own cell report, run signoff-04 |
-| Idle power | at most 15% of full load | 36.3%: idle 14.3 mW, full load 39.4 mW of standard cells at TT (open); sign-off's power check reads 161.4 mW in all on its workload | own power ratio and sign-off power, run signoff-04 |
-| SLVT cells | at most 35% | 2.8% (5,734 cells) | own cell report, run signoff-04 |
-| Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | VDD 2.09% (14.6 mV), VSS 2.24% (15.7 mV), at clock buffers (open); the flow's estimate with grid B after the clock stage, 14.6 mV and 11.9 mV (23.9 and 21.8 mV with the old grid) | sign-off ir, run signoff-04; `make ir`, run grt-11 |
-| Global and detailed routing | no overflow, no violation | global route 0 overflow (runs grt-07 and grt-11); detailed route 0 violations after 9 router passes in 76 minutes; sign-off finds no open, short or rule violation in 208,757 nets; DRC clean in its 157 windows | runs grt-07, grt-11 and route-15; sign-off routing and drc, run signoff-04 |
-| LVS | clean | passes, every item | sign-off lvs, run signoff-04 |
-| Cells | the size check allows 420,000 | 163,699 in the synthesized netlist by sign-off's count, buffers and ties aside; 206,283 placed at the end | sign-off size and placement, run signoff-04 |
-| Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | sign-off goals and placement, run signoff-04 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20; survivors 27 (a link-queue slot that no run fills) and 100 (a reset value that changes no output, not proved) | sign-off mutants, runs signoff-04 and mutants-07 |
-| Coverage, lines and branches | 90% each | 100.0% of lines, 99.4% of branches, no exclusions | sign-off coverage, runs signoff-04 and mutants-07 |
-| Gate-level bench and equivalence | pass on the synthesized and final netlists | gatesim, equiv and rtl pass | sign-off, run signoff-04 |
-| Scan shift | every chain, balanced within 10% | 16 chains of 1,734 to 1,735 flops shift through the final netlist | own scan shift, run signoff-04 |
-| Utilization | 52% | 52.2% of the core at floorplan (commit 98351bb), 61.1% at the end of commit 601c215's layout | floorplan stage, run grt-11; own cell report, run signoff-04 |
+| Setup, final | slack 0 at SS, TT and FF | clk_core -122.1 ps at SS over 1,043 endpoints (TNS -27.88 ns) (open); TT and FF met; shift mode met; -27.4 ps after the global-route repair | sign-off slack, run signoff-05; run grt-11 |
+| Hold, func and shift | slack 0 | -0.01 ps at FF in both modes (one scheduler scan input), -1.6 ps in shift mode at SS (scan_in[14]) (open); met at func SS and TT and shift TT, and at every rx input | sign-off slack, run signoff-05 |
+| Recovery | slack 0 | met at every corner | sign-off slack, run signoff-05 |
+| Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC; early sign-off passes; output setup and hold pass at every corner | run place-07; CI's early step; run signoff-05 |
+| Slew and capacitance | within the library limits | slew: 19 pins over at SS (worst 369.6 ps against 320), 4 at TT, 2 at FF (open); capacitance met in every view | sign-off electrical, run signoff-05 |
+| Insertion delay at SS | 350 ps | clk_core 411 ps (open), rx_clk 310 ps; clk_core 379 ps with placement parasitics on the clock stage | own clock report, run signoff-05; run grt-11 |
+| Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew outside the offsets clk_core 82 ps at SS and 83 ps at FF (open), rx_clk 50 ps; tag_stage_one off by up to 56 ps and line_buffer_read by up to 24 ps at FF (open), link_read within 7 ps | own clock report, run signoff-05 |
+| Hold buffers | at most 10% of cell area | 2.8% (11,268 cells, shift-mode hold buffers included) | own cell report, run signoff-05 |
+| Idle power | at most 15% of full load | 35.5%: idle 14.1 mW, full load 39.7 mW of standard cells at TT (open) | own power ratio, run signoff-05 |
+| SLVT cells | at most 35% | 2.5% (5,199 cells) | own cell report, run signoff-05 |
+| Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | VDD 1.36% (9.49 mV) at a clock branch buffer (open), VSS 1.20% (8.38 mV) | sign-off ir, run signoff-05 |
+| Global and detailed routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations after 36 router passes in 169 minutes; sign-off's DRC clean in its 157 windows; sign-off's routing check had not ended when this was written | runs grt-11 and route-16; sign-off drc, run signoff-05 |
+| LVS | clean | passes, every item | sign-off lvs, run signoff-05 |
+| Cells | the size check allows 420,000 | the size check passes; 206,558 placed at the end | sign-off size, run signoff-05; own cell report, run signoff-05 |
+| Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | floorplan stage, run grt-11; sign-off placement, run signoff-05 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20; survivors 27 (a link-queue slot that no run fills) and 100 (a reset value that changes no output, not proved) | sign-off mutants, run signoff-05 |
+| Coverage, lines and branches | 90% each | 100.0% of lines, 99.4% of branches, no exclusions | sign-off coverage, run signoff-05 |
+| Gate-level bench and equivalence | pass on the synthesized and final netlists | gatesim, equiv and rtl pass | sign-off, run signoff-05 |
+| Scan shift | every chain, balanced within 10% | 16 chains of 1,734 to 1,735 flops shift through the final netlist | own scan shift, run signoff-05 |
+| Utilization | 52% | 52.2% of the core at floorplan, 61.2% at the end | floorplan stage, run grt-11; own cell report, run signoff-05 |
 
 Open items with their figures stand in `signoff/pending`, and the runs behind every figure in `runs/`.
 
