@@ -30,8 +30,16 @@ What the tool said
            fail hold/shift/FF: -1e-05 ns, the same path; 1 of 58305 endpoints miss
            fail hold/shift/SS: -0.001645 ns, scan_in[14] to u_issue.u_output.g_skid[1].entry_data[207]_reg/SI; 1 of 58305 endpoints miss
 
-The clocks, routing, sdc, constrained, exceptions, macros and goals checks had not ended at 07:30
-UTC, and their results are not recorded here.
+Later lines::
+
+   PASS  exceptions   3 of 3 items passed, 6195 s
+   PASS  clocks       13 of 13 items passed, 6211 s
+   PASS  constrained  19 of 19 items passed, 6211 s
+   PASS  sdc          24 of 24 items passed, 6212 s
+   PASS  macros       19 of 19 items passed, 6348 s
+
+The routing and goals checks had not ended at 07:55 UTC, so the run's verdict is not recorded
+here.
 
 The ir static drop on VSS is 8.38 mV (1.20%), from the ir check's own log. The ir and electrical
 checks failed outside their open items as well: the VSS row, set from the flow's estimate, had

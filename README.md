@@ -18,8 +18,9 @@ bus (run buffer-02). The outline is fixed at 223.560 x 335.340 um (74,969 um2), 
 grt-11), on a grid with an M5 pair every 5.4 um, with a 25% slew margin in the global-route repair and hold
 repaired again with one corner loaded in each view. It routes with 0 violations after 36 router passes in 169
 minutes (run route-16) and goes to GDS without the ECO. Sign-off run signoff-05 read that GDS. DRC, LVS, the
-grid, placement, parasitics, corners, power, gate-level simulation, equivalence, crossings and the function
-checks pass, and capacitance passes in every view. These items stand open, each in a row of `signoff/pending`:
+clocks, the grid, placement, parasitics, corners, power, the SDC checks, gate-level simulation, equivalence,
+crossings and the function checks pass, and capacitance passes in every view. Its routing and goals checks had
+not ended when this was written. These items stand open, each in a row of `signoff/pending`:
 
 - **Setup** misses by 122.1 ps at SS over 1,043 of 58,305 endpoints, through the scheduler's tag logic; TT and
   FF pass. The global-route estimate gives the routed nets there 15 to 35% too little capacitance (run rc-01),
@@ -43,7 +44,7 @@ which have no layout in the kit, in grey outline.
 
 ## Targets and results
 
-Every figure is of the netlist of commit 98351bb. "Sign-off" figures come from run signoff-05: `make signoff
+Every figure is of the netlist of commit 98351bb unless its source names an older run. "Sign-off" figures come from run signoff-05: `make signoff
 ECO=0 ROUTE_ANYWAY=1 THREADS=14` with the flow of commit 4bd5269, on the GDS of run route-16 without the ECO.
 "Own" figures come from the project's own checks in the same run.
 
@@ -63,7 +64,7 @@ ECO=0 ROUTE_ANYWAY=1 THREADS=14` with the flow of commit 4bd5269, on the GDS of 
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC; early sign-off passes; output setup and hold pass at every corner | run place-07; CI's early step; run signoff-05 |
 | Slew and capacitance | within the library limits | slew: 19 pins over at SS (worst 369.6 ps against 320), 4 at TT, 2 at FF (open); capacitance met in every view | sign-off electrical, run signoff-05 |
 | Insertion delay at SS | 350 ps | clk_core 411 ps (open), rx_clk 310 ps; clk_core 379 ps with placement parasitics on the clock stage | own clock report, run signoff-05; run grt-11 |
-| Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew outside the offsets clk_core 82 ps at SS and 83 ps at FF (open), rx_clk 50 ps; tag_stage_one off by up to 56 ps and line_buffer_read by up to 24 ps at FF (open), link_read within 7 ps | own clock report, run signoff-05 |
+| Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew outside the offsets clk_core 82 ps at SS and 83 ps at FF (open), rx_clk 50 ps; tag_stage_one off by up to 56 ps and line_buffer_read by up to 24 ps at FF (open), link_read within 7 ps; sign-off's clocks check passes its 13 items | own clock report and sign-off clocks, run signoff-05 |
 | Hold buffers | at most 10% of cell area | 2.8% (11,268 cells, shift-mode hold buffers included) | own cell report, run signoff-05 |
 | Idle power | at most 15% of full load | 35.5%: idle 14.1 mW, full load 39.7 mW of standard cells at TT (open) | own power ratio, run signoff-05 |
 | SLVT cells | at most 35% | 2.5% (5,199 cells) | own cell report, run signoff-05 |
