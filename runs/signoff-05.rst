@@ -38,7 +38,7 @@ Later lines::
    PASS  sdc          24 of 24 items passed, 6212 s
    PASS  macros       19 of 19 items passed, 6348 s
 
-The routing and goals checks had not ended at 07:55 UTC, so the run's verdict is not recorded
+The routing and goals checks had not ended at 07:52 UTC, so the run's verdict is not recorded
 here.
 
 The ir static drop on VSS is 8.38 mV (1.20%), from the ir check's own log. The ir and electrical
