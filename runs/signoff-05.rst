@@ -38,9 +38,11 @@ Later lines::
    PASS  sdc          24 of 24 items passed, 6212 s
    PASS  macros       19 of 19 items passed, 6348 s
 
-The routing and goals checks had not ended at 07:52 UTC, so the run's verdict is not recorded
-here.
+   PASS  routing      5 of 5 items passed, 7149 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL iarb (not signed off): 25 passed; failed: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+slack failed, and did not stand open, because hold in shift mode at SS had no row.
 The ir static drop on VSS is 8.38 mV (1.20%), from the ir check's own log. The ir and electrical
 checks failed outside their open items as well: the VSS row, set from the flow's estimate, had
 nothing under it, and slew at TT and FF, which the flow's report at SS did not show, had no row.

@@ -19,8 +19,8 @@ grt-11), on a grid with an M5 pair every 5.4 um, with a 25% slew margin in the g
 repaired again with one corner loaded in each view. It routes with 0 violations after 36 router passes in 169
 minutes (run route-16) and goes to GDS without the ECO. Sign-off run signoff-05 read that GDS. DRC, LVS, the
 clocks, the grid, placement, parasitics, corners, power, the SDC checks, gate-level simulation, equivalence,
-crossings and the function checks pass, and capacitance passes in every view. Its routing and goals checks had
-not ended when this was written. These items stand open, each in a row of `signoff/pending`:
+crossings, routing, goals and the function checks pass, 25 in all, and capacitance passes in every view. The
+run ended with SIGNOFF FAIL, since three items had no pending row when it started; the rows now follow it. These items stand open, each in a row of `signoff/pending`:
 
 - **Setup** misses by 122.1 ps at SS over 1,043 of 58,305 endpoints, through the scheduler's tag logic; TT and
   FF pass. The global-route estimate gives the routed nets there 15 to 35% too little capacitance (run rc-01),
@@ -69,10 +69,10 @@ ECO=0 ROUTE_ANYWAY=1 THREADS=14` with the flow of commit 4bd5269, on the GDS of 
 | Idle power | at most 15% of full load | 35.5%: idle 14.1 mW, full load 39.7 mW of standard cells at TT (open) | own power ratio, run signoff-05 |
 | SLVT cells | at most 35% | 2.5% (5,199 cells) | own cell report, run signoff-05 |
 | Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | VDD 1.36% (9.49 mV) at a clock branch buffer (open), VSS 1.20% (8.38 mV) | sign-off ir, run signoff-05 |
-| Global and detailed routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations after 36 router passes in 169 minutes; sign-off's DRC clean in its 157 windows; sign-off's routing check had not ended when this was written | runs grt-11 and route-16; sign-off drc, run signoff-05 |
+| Global and detailed routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations after 36 router passes in 169 minutes; sign-off's routing check passes its 5 items; sign-off's DRC clean in its 157 windows | runs grt-11 and route-16; sign-off routing and drc, run signoff-05 |
 | LVS | clean | passes, every item | sign-off lvs, run signoff-05 |
 | Cells | the size check allows 420,000 | the size check passes; 206,558 placed at the end | sign-off size, run signoff-05; own cell report, run signoff-05 |
-| Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | floorplan stage, run grt-11; sign-off placement, run signoff-05 |
+| Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | sign-off goals and placement, run signoff-05 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20; survivors 27 (a link-queue slot that no run fills) and 100 (a reset value that changes no output, not proved) | sign-off mutants, run signoff-05 |
 | Coverage, lines and branches | 90% each | 100.0% of lines, 99.4% of branches, no exclusions | sign-off coverage, run signoff-05 |
 | Gate-level bench and equivalence | pass on the synthesized and final netlists | gatesim, equiv and rtl pass | sign-off, run signoff-05 |
