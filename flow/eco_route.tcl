@@ -26,10 +26,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco: dropped the wires of $dropped nets"
 
-set end_iteration 64
-if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
-  set end_iteration $::env(DRT_END_ITER)
-}
+# End before the stubborn-tile iterations, which leave violations to the mend
+# In run eco-07 one M2 short stayed from iteration 35 to 52 in the dense tag
+# logic at x 99.6 um, y 275.2 um, and iteration 53 ran on one thread for over
+# an hour. flow/eco_mend.tcl reroutes the nets of what is left.
+set end_iteration $::env(ECO_DRT_END_ITER)
 set stage_start [clock seconds]
 detailed_route \
   -output_drc $flow_dir/eco_drc.rpt \
@@ -40,4 +41,4 @@ puts "eco: detailed route took [expr {[clock seconds] - $stage_start}] s"
 puts "eco: [drt::detailed_route_num_drvs] routing violations"
 global_connect
 
-write_db $flow_dir/eco.odb
+write_db $flow_dir/eco_drt.odb

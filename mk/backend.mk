@@ -56,14 +56,17 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 # ECO on the routed database: clock rebalance and repair on the routed
 # parasitics, hold in shift mode, and routing of the changed nets
 ECO_INPUTS := flow/eco.tcl flow/eco_common.tcl flow/eco_clock.tcl flow/clock_balance.py flow/eco_hold.tcl \
-	flow/eco_route.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc constraints/shift.sdc \
+	flow/eco_route.tcl flow/eco_mend.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc constraints/shift.sdc \
 	constraints/skew_schedule.tcl
 
 # ECO=0 passes the routed database through unrepaired.
 ECO ?= 1
+# The ECO's route ends after this iteration, and its mend reroutes the nets
+# of the violations left.
+ECO_DRT_END_ITER ?= 40
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(ECO_INPUTS),ECO=$(ECO))
+	$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(ECO_INPUTS),ECO=$(ECO) ECO_DRT_END_ITER=$(ECO_DRT_END_ITER))
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
 ifeq ($(ECO),0)
@@ -72,7 +75,8 @@ ifeq ($(ECO),0)
 else
 	$(call run_stage,eco,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_hold,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco_hold.tcl)
-	$(call run_stage,eco_route,$(BACKEND_ENV) $(ROUTE_OPENROAD) flow/eco_route.tcl)
+	$(call run_stage,eco_route,$(BACKEND_ENV) ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) $(ROUTE_OPENROAD) flow/eco_route.tcl)
+	$(call run_stage,eco_mend,$(BACKEND_ENV) $(ROUTE_OPENROAD) flow/eco_mend.tcl)
 endif
 
 # Fill, final views and GDS, then timing in both modes
