@@ -110,11 +110,11 @@ that finds no free line while a discarded packet still holds lines waits for a l
 being discarded or dropped. The block then takes no burst out of its RX FIFO until a line is
 free, and the bursts behind it wait in the FIFO. The discarded packet's lines come back in
 grant order, so a wait lasts as long as the packets granted before the discard take to leave
-the NPU bus, for example while npu_ready is 0. The block stops every channel from the first
-cycle of a wait (XOFF calendar, below), so the FIFO takes only the bursts that the RX layer
-sends within its reaction time, and it holds them all. A wait delays the packets of every
-channel but loses none of them, so when the other open packets fit in the lines that the
-discard frees, they are delivered whole. An RX layer that sends a burst of a stopped channel
+the NPU bus, for example while npu_ready is 0. The block stops every channel while its RX FIFO
+holds more than 4 bursts during or after a wait (XOFF calendar, below), so the FIFO takes only
+the bursts that the RX layer sends within its reaction time, and it holds them all. A wait
+delays the packets of every channel but loses none of them, so when the other open packets fit
+in the lines that the discard frees, they are delivered whole. An RX layer that sends a burst of a stopped channel
 after its reaction time can overflow the FIFO during a wait.
 
 XOFF calendar
@@ -131,8 +131,8 @@ A channel is stopped when any of these holds:
 * free lines are below RESERVE and the channel has no open packet,
 * free lines are below RESERVE and some closed packet is waiting to be sent, whether or not the
   channel has an open packet,
-* the block waits for a line (Line buffer exhaustion), or has waited and its RX FIFO still holds
-  more than 4 bursts,
+* the block waits for a line (Line buffer exhaustion), or has waited, and its RX FIFO holds more
+  than 4 bursts (while it waits with 4 or fewer, the flag can be 0 or 1),
 * either domain is in reset, or the block is not yet accepting bursts after a reset.
 
 The third rule lets the open packets finish once the buffer has drained. With no closed packet

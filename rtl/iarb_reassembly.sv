@@ -282,13 +282,14 @@ module iarb_reassembly
 
   // Let a burst that finds no line wait while a discarded packet still holds lines, however long the
   // packets granted before the discard hold the NPU bus. The FIFO reads the word again, and the word
-  // behind it is squashed. Every channel is stopped from the wait's first cycle, so after the RX
-  // layer's reaction time the FIFO fills no further and the 48-word bound applies only to that cycle.
+  // behind it is squashed. Every channel is stopped while the FIFO holds more than 4 words during or
+  // after a wait, so after the RX layer's reaction time the FIFO fills no further, and the 48-word
+  // bound applies only while wait_stop is 0.
   assign wait_line = need_line && !any_free && discards_held != 10'd0 && (fifo_room || wait_stop)
                    && clean_state == CLEAN_RUN;
   assign fifo_replay = wait_line;
 
-  // Stop every channel during a wait and until the FIFO has drained after it
+  // Set the stop in each cycle of a wait, clear it in any other once the FIFO has drained
   always_ff @(posedge clock) begin
     if (reset) begin
       wait_stop <= 1'b0;

@@ -131,13 +131,16 @@ packets whose last line is not yet freed (``free_discard_end`` from the issue en
 burst changes nothing in stage 1. It raises ``fifo_replay``, which sends the FIFO's read pointer
 back to the word, and the word in stage 0 is dropped with it. The FIFO reads both again, so the
 burst is decided again four cycles later. The wait ends when a line is free or when an rx reset begins.
-The reassembly raises ``wait_stop`` from the first cycle of a wait and holds it until the FIFO
-holds 4 words or fewer (``fifo_drained``), and the XOFF unit stops every channel while it is 1.
+The reassembly sets ``wait_stop`` in each cycle in which a burst waits and clears it in any
+other cycle in which the FIFO holds 4 words or fewer (``fifo_drained``), and the XOFF unit stops
+every channel while it is 1. It is therefore 1 while the FIFO holds more than 4 words during or
+after a wait. While a wait finds 4 words or fewer, it is 1 after each decision and can be 0 in
+the cycles between.
 The FIFO then takes at most the 55 bursts of the XOFF loop without the FIFO and the
 reassembly, on top of the 7 or so words that it holds when the wait begins. The bench's
-held-discard rounds fill it to 53 words at most (run buffer-02). Only in the first
-cycle of a wait, before ``wait_stop`` is set, does the wait also need ``fifo_room``, which
-keeps a wait that starts on a FIFO of 48 words or more from starting at all.
+held-discard rounds fill it to 53 words at most (run buffer-02). While ``wait_stop`` is 0, as
+in the first cycle of a wait, the wait also needs ``fifo_room``, which keeps a wait that starts
+on a FIFO of 48 words or more from starting at all.
 
 Bank and link RAM choice
 ~~~~~~~~~~~~~~~~~~~~~~~~

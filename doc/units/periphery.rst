@@ -259,6 +259,7 @@ excess reaches 256 (count reaches XOFF_THRESHOLD)     that channel
 free_lines below RESERVE and some closed line held    every channel
 free_lines below RESERVE and no closed line held      channels without an open packet
 accepting is 0                                        every channel
+the reassembly's wait_stop is 1                       every channel
 ====================================================  =========================================
 
 "Some closed line held" means that the total count is not 0. It covers discarded packets too,
