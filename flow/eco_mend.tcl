@@ -46,7 +46,9 @@ foreach line [split [read $channel] \n] {
 close $channel
 puts "eco_mend: the route left $violation_count violations"
 
-if {$violation_count == 0} {
+# ECO_MEND_ITER=0 passes the route on with its violations
+set mend_iterations $::env(ECO_MEND_ITER)
+if {$violation_count == 0 || $mend_iterations == 0} {
   write_db $flow_dir/eco.odb
   exit
 }
@@ -58,7 +60,6 @@ if {$violation_count == 0} {
 set nets [report_nets $flow_dir/eco_drc.rpt]
 puts "eco_mend: rerouting [llength $nets] nets: [join $nets {, }]"
 drop_wires $nets
-set mend_iterations 8
 set attempt 1
 while {[catch {
   detailed_route \

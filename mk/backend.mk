@@ -62,11 +62,12 @@ ECO_INPUTS := flow/eco.tcl flow/eco_common.tcl flow/eco_clock.tcl flow/clock_bal
 # ECO=0 passes the routed database through unrepaired.
 ECO ?= 1
 # The ECO's route ends after this iteration, and its mend reroutes the nets
-# of the violations left.
+# of the violations left in as many iterations as ECO_MEND_ITER (0 skips it).
 ECO_DRT_END_ITER ?= 40
+ECO_MEND_ITER ?= 8
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(ECO_INPUTS),ECO=$(ECO) ECO_DRT_END_ITER=$(ECO_DRT_END_ITER))
+	$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(ECO_INPUTS),ECO=$(ECO) ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_MEND_ITER=$(ECO_MEND_ITER))
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
 ifeq ($(ECO),0)
@@ -76,7 +77,7 @@ else
 	$(call run_stage,eco,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_hold,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco_hold.tcl)
 	$(call run_stage,eco_route,$(BACKEND_ENV) ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) $(ROUTE_OPENROAD) flow/eco_route.tcl)
-	$(call run_stage,eco_mend,$(BACKEND_ENV) $(ROUTE_OPENROAD) flow/eco_mend.tcl)
+	$(call run_stage,eco_mend,$(BACKEND_ENV) ECO_MEND_ITER=$(ECO_MEND_ITER) $(ROUTE_OPENROAD) flow/eco_mend.tcl)
 endif
 
 # Fill, final views and GDS, then timing in both modes
