@@ -60,15 +60,22 @@ if {$violation_count == 0 || $mend_iterations == 0} {
 set nets [report_nets $flow_dir/eco_drc.rpt]
 puts "eco_mend: rerouting [llength $nets] nets: [join $nets {, }]"
 drop_wires $nets
+# The error carries only its number, so the pin is read from the router's log.
 set attempt 1
-while {[catch {
-  detailed_route \
-    -output_drc $flow_dir/eco_mend_drc.rpt \
-    -drc_report_iter_step 1 \
-    -droute_end_iter $mend_iterations \
-    -verbose 1
-} message]} {
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name] || $attempt >= 4} {
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $flow_dir/eco_mend_drc.rpt \
+      -drc_report_iter_step 1 \
+      -droute_end_iter $mend_iterations \
+      -verbose 1
+  } message]
+  set router_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} $router_log -> pin_name] || $attempt >= 4} {
     error "eco_mend: the mend route stopped: $message"
   }
   set slash [string last / $pin_name]
