@@ -64,7 +64,7 @@ ECO ?= 1
 # The ECO's route ends after this iteration, and its mend reroutes the nets
 # of the violations left in as many iterations as ECO_MEND_ITER (0 skips it).
 ECO_DRT_END_ITER ?= 40
-ECO_MEND_ITER ?= 8
+ECO_MEND_ITER ?= 0
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
 	$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(ECO_INPUTS),ECO=$(ECO) ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_MEND_ITER=$(ECO_MEND_ITER))
