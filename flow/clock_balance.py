@@ -9,7 +9,8 @@ sink up) and writes one line a tree cell to change: instance and new master.
 The moves keep each cell's nets as they are routed:
   - a threshold-voltage swap (same footprint, no new routing),
   - a delay pad (BUFx2) swapped up to BUFx6f in SLVT, which moves its two
-    nets' pins only.
+    nets' pins only (left out with --swaps-only, for a database whose
+    route is final).
 Each move shifts the arrival of every sink below the cell by a fixed delay
 per cell family and corner, measured on the routed database of run route-16
 with its extraction (run clock-04). The search is greedy over the cells,
@@ -142,6 +143,8 @@ class Balance:
                 for new in FAMILIES[family_of(old)]:
                     if new == old:
                         continue
+                    if self.args.swaps_only and move_cost(self.master[name], new) == RESIZE_COST:
+                        continue
                     self.shift(name, old, new)
                     cost = self.cost()
                     self.shift(name, new, old)
@@ -181,6 +184,7 @@ def main():
     parser.add_argument("--skew-weight", type=float, default=1000.0)
     parser.add_argument("--offset-weight", type=float, default=3.0)
     parser.add_argument("--sweeps", type=int, default=8)
+    parser.add_argument("--swaps-only", action="store_true", help="keep every cell's footprint")
     args = parser.parse_args()
 
     balance = Balance(read_sinks(args.sinks, args.clock), args)

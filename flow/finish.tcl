@@ -5,7 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(CORNER) "SS FF"
 set ::clock_tree_built 1
 source flow/timing_views.tcl
-read_db $flow_dir/eco.odb
+read_db $flow_dir/swap.odb
 read_flow_sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]

@@ -80,12 +80,23 @@ else
 	$(call run_stage,eco_mend,$(BACKEND_ENV) ECO_MEND_ITER=$(ECO_MEND_ITER) $(ROUTE_OPENROAD) flow/eco_mend.tcl)
 endif
 
+# Threshold-voltage swaps on the ECO's route: clock rebalance, hold and slew,
+# with no new route
+SWAP_INPUTS := flow/eco_swap.tcl flow/eco_common.tcl flow/eco_clock.tcl flow/clock_balance.py \
+	flow/timing_views.tcl constraints/func.sdc constraints/skew_schedule.tcl
+
+$(FLOW_DIR)/swap.stamp: $(FLOW_DIR)/eco.odb FORCE
+	$(call stamp,$(FLOW_DIR)/eco.odb $(SWAP_INPUTS))
+
+$(FLOW_DIR)/swap.odb: $(FLOW_DIR)/swap.stamp
+	$(call run_stage,eco_swap,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco_swap.tcl)
+
 # Fill, final views and GDS, then timing in both modes
 FINISH_INPUTS := flow/finish.tcl flow/stream_gds.py flow/final_report.tcl flow/timing_views.tcl \
 	constraints/func.sdc constraints/shift.sdc
 
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/eco.odb FORCE
-	$(call stamp,$(FLOW_DIR)/eco.odb $(FINISH_INPUTS))
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/swap.odb FORCE
+	$(call stamp,$(FLOW_DIR)/swap.odb $(FINISH_INPUTS))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
 	$(call run_stage,finish,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/finish.tcl)
