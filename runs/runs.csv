@@ -60,7 +60,7 @@ grt-05,2026-12-25,accd4b9,global route (trial),-1.0,-2.0,,,,11.6,0,,,
 grt-06,2026-12-26,c6bcf29,global route (trial; stopped before repair),-373.5,-270555.6,,,,-143.0,0,,,
 eco-02,2026-12-26,483b399,eco on the routed database (routing unfinished),-154.9,-33705.5,,,,-6.9,,0,,
 buffer-01,2026-12-26,601c215,RTL and bench (line-buffer repair),,,,,,,,,,
-mutants-06,2026-12-26,9a865df,function checks (bench, coverage, mutants),,,,,,,,,,
+mutants-06,2026-12-26,9a865df,function checks (bench and coverage and mutants),,,,,,,,,,
 grt-07,2026-12-26,27a3cd0,global route,-0.9,-1.8,,,,13.8,0,,28916,206283
 grt-08,2026-12-26,f8f01c1,global route (trial),-6.1,-58.0,,,,7.3,0,,,
 ir-02,2026-12-26,27a3cd0,IR estimate after the clock stage,,,,,,,,,,
@@ -77,8 +77,10 @@ signoff-04,2026-12-26,0a477a5,sign-off on the GDS of route-15 without the ECO,-9
 eco-06,2026-12-26,b657670,eco trial (narrower reroute; stopped by a second DRT-1231),-29.0,-166.4,,,,,,14840,,
 buffer-02,2026-12-27,98351bb,RTL and bench (discard behind a packet held by npu_ready),,,,,,,,,,
 grt-11,2026-12-27,4bd5269,global route (grid B; slew margin; hold at one corner),-27.4,-588.4,,,,15.0,0,,,
-mutants-07,2026-12-27,414d264,function checks (bench, coverage, mutants),,,,,,,,,,
+mutants-07,2026-12-27,414d264,function checks (bench and coverage and mutants),,,,,,,,,,
 route-16,2026-12-27,4bd5269,detailed route (0 violations after 36 passes),,,,,,,,0,,
 signoff-05,2026-12-27,4bd5269,sign-off on the GDS of route-16 without the ECO,-122.1,-27880,,,,-1.6,0,0,28988.8,206558
 clock-04,2026-12-27,4bd5269,probe of the routed clock tree of route-16 and of swaps that rebalance it,-122.1,,,,,,,,,
 eco-07,2026-12-27,29c3334,ECO on the route of route-16 (clock rebalance and repair; route from the guides stopped with 1 violation at iteration 53),-87.2,-5623.3,,,,5.2,,1,,
+eco-08,2026-12-27,6b5a144,ECO route from the guides ended at iteration 40 with 1 M2 short (mend stopped on DRT-1231) then finish,-91.2,-6396.5,165.2,0.0,4887.2,-1.1,,1,,
+eco-09,2026-12-27,21cf4f8,threshold-voltage swaps on the route of eco-08 (clock rebalance and hold and slew) then finish,-91.2,-6226.9,165.2,0.0,4887.2,3.7,,1,,

@@ -16,45 +16,47 @@ bus (run buffer-02). The outline is fixed at 223.560 x 335.340 um (74,969 um2), 
 
 **Layout.** The netlist of commit 98351bb is placed, clocked and globally routed with no overflow (run
 grt-11), on a grid with an M5 pair every 5.4 um, with a 25% slew margin in the global-route repair and hold
-repaired again with one corner loaded in each view. It routes with 0 violations after 36 router passes in 169
-minutes (run route-16) and goes to GDS without the ECO. Sign-off run signoff-05 read that GDS. DRC, LVS, the
-clocks, the grid, placement, parasitics, corners, power, the SDC checks, gate-level simulation, equivalence,
-crossings, routing, goals and the function checks pass, 25 in all, and capacitance passes in every view. The
-run ended with SIGNOFF FAIL, since three items had no pending row when it started; the rows now follow it. These items stand open, each in a row of `signoff/pending`:
+repaired again with one corner loaded in each view. It routes with 0 violations after 36 router passes (run
+route-16). The ECO stage then balances the clk_core tree again on the routed parasitics, repairs slew, setup
+and hold there, and routes the block again from the guides (runs eco-07 and eco-08). That route ends after 40
+iterations with one M2 short in the tag logic beside the 128x64 register file, and the GDS carries it. A last
+stage balances the tree and mends hold on the final route by threshold-voltage swaps alone, which need no
+route (run eco-09).
 
-- **Setup** misses by 122.1 ps at SS over 1,043 of 58,305 endpoints, through the scheduler's tag logic; TT and
-  FF pass. The global-route estimate gives the routed nets there 15 to 35% too little capacitance (run rc-01),
-  and with a fifth more the global-route repair stops at -55.6 ps (run grt-10), so meeting SS needs shorter
-  paths through that logic or more time for them in the clock schedule.
-- **Hold** misses at one endpoint in each of three views: by 0.01 ps at a scheduler scan input at FF in both
-  modes, and by 1.6 ps at scan_in[14] in shift mode at SS. The rx inputs that missed by up to 8.9 ps on the
-  previous layout pass.
-- **Slew**: 19 pins over the 320 ps limit at SS, the worst at 369.6 ps, 4 at TT and 2 at FF.
-- **IR drop** on VDD is 1.36% (9.49 mV) against the block's 1.25% share of the 2%. VSS passes at 1.20%.
+No sign-off run has read the GDS of run eco-09 yet. The last one, signoff-05, read that of route-16 without
+the ECO and ended with SIGNOFF FAIL on setup, hold, slew and IR drop, with 25 checks passing. On the GDS of
+eco-09 the flow's own reports give these misses, each in a row of `signoff/pending`:
 
-The ECO stage of run eco-07 then worked on the routed database of run route-16 with its extraction. It rebalanced
-the clk_core tree by cell swaps, which took its latest sink at SS from 411.3 to 373.2 ps, its skew outside the
-offsets from 82/83 to 49/62 ps (SS/FF) and the worst offset miss from 56/46 to 25/35 ps, and its repairs took
-setup at SS to -87.2 ps over 205 endpoints, all measured on the routed parasitics before the ECO's own route.
-That route, of the whole block from the guides, had one M2 short left from iteration 35 to 52, in the same spot
-as route-16's last markers, and was stopped in its 53rd iteration after an hour on one thread; it wrote no
-database, and no sign-off run has read the ECO's result.
+- **Setup** misses by 91.2 ps at SS over 322 endpoints (TNS -6.23 ns), through the scheduler's tag logic;
+  TT and FF pass. The rebalance took it from -122.1 ps (run signoff-05). The global-route estimate gives the
+  routed nets there 15 to 35% too little capacitance (run rc-01), so meeting SS needs shorter paths through
+  that logic or more time for them in the clock schedule.
+- **Slew**: 3 pins over the 320 ps limit at SS, the worst at 346.3 ps, all loads of one long net whose
+  slew comes from its wire. A buffer on it needs a new route.
+- **Routing**: the one M2 short, between net16781 and net16758 at (99.6, 275.3) um. The mend that reroutes
+  the nets of the route's last violations on the routed block stopped on pins that lost their access point
+  (run eco-08), so it is off.
 
-The project's own checks add three misses: the clk_core tree reaches 411 ps at SS against 350 ps, its skew
-outside the scheduled offsets is 82 ps against 80, with tag_stage_one off its offset by up to 56 ps and
-line_buffer_read by 24 ps, and idle power is 35.5% of full load against 15%.
+Hold is met in every view (3.7 ps at FF the worst), and a sign-off ir run of the GDS of eco-08, which
+differs from eco-09 only by threshold-voltage swaps, gave 1.16% on VDD and 1.20% on VSS against the block's
+1.25%. The project's own checks add two misses. The clk_core tree reaches 373 ps at SS against 350 ps,
+with skew outside the scheduled offsets at 51 ps (SS) and 59 ps (FF), within the 80 ps, but tag_stage_one
+is off its offset by up to 27 ps at SS and 31 ps at FF against 15, since the stage-one registers of one
+gated group spread further than that, and line_buffer_read by 18 ps at FF. Idle power was 35.5% of full load against 15% on route-16 (run
+signoff-05), and the ECO adds no clock gate.
 
 ![Routed layout of iarb](doc/layout.png)
 
-The picture is the GDS of commit 98351bb's route of run route-16, without the ECO (flow at commit 4bd5269,
-drawn by `flow/layout_image.py` with the command of `make layout-image`): M2 to M7 in colour, the 19 macros,
-which have no layout in the kit, in grey outline.
+The picture is the GDS of run eco-09, on commit 98351bb's netlist (flow at commit 21cf4f8, drawn by
+`flow/layout_image.py` with the command of `make layout-image`): M2 to M7 in colour, the 19 macros, which
+have no layout in the kit, in grey outline.
 
 ## Targets and results
 
 Every figure is of the netlist of commit 98351bb unless its source names an older run. "Sign-off" figures come from run signoff-05: `make signoff
 ECO=0 ROUTE_ANYWAY=1 THREADS=14` with the flow of commit 4bd5269, on the GDS of run route-16 without the ECO.
-"Own" figures come from the project's own checks in the same run.
+"Own" figures come from the project's own checks in the same run. Figures of run eco-09 come from the flow's
+final reports and the own clock report on its GDS (flow of commit 21cf4f8), which no sign-off run has read.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -66,18 +68,18 @@ ECO=0 ROUTE_ANYWAY=1 THREADS=14` with the flow of commit 4bd5269, on the GDS of 
 | Tag loop | at most 10 clk_core cycles | 7; the same at 14, 16 and 18 tag bits | the same run; run widths-01 (commit f33b2b0) |
 | Setup, clk_core, after placement | at least -56 ps at SS, ideal clocks with the offsets | -18.4 ps (50 endpoints, TNS -332.1 ps) | placement report, run grt-11 (commit 4bd5269) |
 | Setup, rx_clk and scan_clk, after placement | slack 0 | +258.5 ps and +4,878.5 ps | run grt-11 |
-| Setup, final | slack 0 at SS, TT and FF | clk_core -122.1 ps at SS over 1,043 endpoints (TNS -27.88 ns) (open); TT and FF met; shift mode met; -27.4 ps after the global-route repair; -87.2 ps over 205 endpoints after the ECO's repairs, on the routed parasitics before its route | sign-off slack, run signoff-05; run grt-11; run eco-07 |
-| Hold, func and shift | slack 0 | -0.01 ps at FF in both modes (one scheduler scan input), -1.6 ps in shift mode at SS (scan_in[14]) (open); met at func SS and TT and shift TT, and at every rx input | sign-off slack, run signoff-05 |
+| Setup, final | slack 0 at SS, TT and FF | clk_core -91.2 ps at SS over 322 endpoints (TNS -6.23 ns) on eco-09 (open); -122.1 ps over 1,043 endpoints on route-16, where TT, FF and shift mode were met; -27.4 ps after the global-route repair | final reports, run eco-09; sign-off slack, run signoff-05; run grt-11 |
+| Hold, func and shift | slack 0 | met on eco-09: 3.7 ps at FF and 4.8 ps at SS in func mode, 6.1 ps at FF in shift mode; on route-16 -0.01 ps at FF in both modes and -1.6 ps in shift mode at SS | final reports, run eco-09; sign-off slack, run signoff-05 |
 | Recovery | slack 0 | met at every corner | sign-off slack, run signoff-05 |
 | Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC; early sign-off passes; output setup and hold pass at every corner | run place-07; CI's early step; run signoff-05 |
-| Slew and capacitance | within the library limits | slew: 19 pins over at SS (worst 369.6 ps against 320), 4 at TT, 2 at FF (open); capacitance met in every view | sign-off electrical, run signoff-05 |
-| Insertion delay at SS | 350 ps | clk_core 411 ps (open), rx_clk 310 ps; clk_core 379 ps with placement parasitics on the clock stage; 373.2 ps after the ECO's rebalance, on the routed parasitics before its route | own clock report, run signoff-05; run grt-11; run eco-07 (commit 29c3334) |
-| Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew outside the offsets clk_core 82 ps at SS and 83 ps at FF (open), rx_clk 50 ps; tag_stage_one off by up to 56 ps and line_buffer_read by up to 24 ps at FF (open), link_read within 7 ps; sign-off's clocks check passes its 13 items. After the ECO's rebalance, before its route: skew 49.2/62.3 ps, worst offset miss 25.5/35.4 ps (tag_stage_one) | own clock report and sign-off clocks, run signoff-05; run eco-07 (commit 29c3334) |
+| Slew and capacitance | within the library limits | slew: 3 pins over at SS on eco-09, the worst 346.3 ps against 320 (open); on route-16 19 pins at SS, 4 at TT and 2 at FF, and capacitance met in every view | final reports, run eco-09; sign-off electrical, run signoff-05 |
+| Insertion delay at SS | 350 ps | clk_core 373 ps (open), rx_clk 306 ps on eco-09; clk_core 411 ps on route-16; 379 ps with placement parasitics on the clock stage | own clock report, run eco-09; run signoff-05; run grt-11 |
+| Skew and scheduled offsets | 80 ps, each offset within 15 ps | on eco-09, skew outside the offsets clk_core 51 ps at SS and 59 ps at FF, rx_clk 47 and 51 ps; tag_stage_one off by up to 27 ps at SS and 31 ps at FF and line_buffer_read by 18 ps at FF (open), link_read within 6 ps. On route-16 skew was 82/83 ps, and sign-off's clocks check passed its 13 items | own clock report, run eco-09; own clock report and sign-off clocks, run signoff-05 |
 | Hold buffers | at most 10% of cell area | 2.8% (11,268 cells, shift-mode hold buffers included) | own cell report, run signoff-05 |
 | Idle power | at most 15% of full load | 35.5%: idle 14.1 mW, full load 39.7 mW of standard cells at TT (open) | own power ratio, run signoff-05 |
 | SLVT cells | at most 35% | 2.5% (5,199 cells) | own cell report, run signoff-05 |
-| Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | VDD 1.36% (9.49 mV) at a clock branch buffer (open), VSS 1.20% (8.38 mV) | sign-off ir, run signoff-05 |
-| Global and detailed routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations after 36 router passes in 169 minutes; sign-off's routing check passes its 5 items; sign-off's DRC clean in its 157 windows | runs grt-11 and route-16; sign-off routing and drc, run signoff-05 |
+| Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | VDD 1.16% (8.14 mV), VSS 1.20% (8.38 mV) on eco-08, whose cells eco-09 only swaps; VDD 1.36% on route-16 | sign-off ir alone, run eco-08; sign-off ir, run signoff-05 |
+| Global and detailed routing | no overflow, no violation | global route 0 overflow; the ECO's route 1 M2 short after 40 iterations (open); route-16 0 violations after 36 passes, where sign-off's routing and DRC checks passed | run grt-11; run eco-08; runs route-16 and signoff-05 |
 | LVS | clean | passes, every item | sign-off lvs, run signoff-05 |
 | Cells | the size check allows 420,000 | the size check passes; 206,558 placed at the end | sign-off size, run signoff-05; own cell report, run signoff-05 |
 | Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | sign-off goals and placement, run signoff-05 |
@@ -111,7 +113,8 @@ netlist fills 52.1% of its core, and `make check-floorplan` holds the fill withi
 | `make layout-image` | draws the GDS into `doc/layout.png` |
 | `make handoff` | the views for chip integration from the final database (see Hand-off) |
 
-CI runs `.ci/run`, which calls `make test`. CI passed on commit 7a0d8fd in 23 minutes, with nine steps, from a clean clone.
+CI runs `.ci/run`, which calls `make test`. CI passed on commit 2701314 from a clean clone with an empty HOME,
+with nine steps in 29 minutes, run at low priority beside a detailed route on eight threads.
 
 The routing stage starts detailed routing only when setup at global route misses by less than 30 ps. `make
 signoff ROUTE_ANYWAY=1` routes a database that misses by more, to bring up the later stages. After the
@@ -123,9 +126,13 @@ sit past the last M5 strap of their row, rebalances the clk_core tree by thresho
 and larger delay pads (`flow/eco_clock.tcl` and `flow/clock_balance.py`, run clock-04), repairs slew, repairs
 setup by threshold-voltage swaps only, and repairs hold in both modes. Its router then routes the whole block
 again from the guides, since with the routed wires kept it stopped on scan-enable pins without an access point
-(run eco-07). `ECO=0` passes the routed database through unrepaired, as in run signoff-05.
-`DRT_END_ITER=N` ends detailed routing after iteration N, as in runs route-05 and route-07 (0) and route-14
-(5), and the ECO stage's router then goes on from the wires left. `GRT_HOLD_MARGIN=0` sets the hold margin of the global-route repairs (15 ps unless set). The router peaked at 31.5 GB at ten threads
+(run eco-07), and ends after iteration 40 (`ECO_DRT_END_ITER`), before the router's stubborn-tile passes, which
+ran for over an hour on one thread without a result. `flow/eco_mend.tcl` can then reroute the nets of the
+violations left on the routed block, in `ECO_MEND_ITER` iterations, but on this netlist it stopped on pins of
+untouched scan nets that lost their access point (run eco-08), so it is off (`ECO_MEND_ITER=0`) and the route's
+database passes on with its violations. `ECO=0` passes the routed database through unrepaired, as in run
+signoff-05. `DRT_END_ITER=N` ends the route stage's detailed routing after iteration N, as in runs route-05 and
+route-07 (0) and route-14 (5). `GRT_HOLD_MARGIN=0` sets the hold margin of the global-route repairs (15 ps unless set). The router peaked at 31.5 GB at ten threads
 (run route-15); at twelve threads one iteration took 47 GB (run route-07), so give the machine swap before `make
 signoff`. `make rc-compare` sets the global-route estimate of the routed database's placement against its
 extraction, for the worst path and net by net (run rc-01). `make route-markers MARKER_REPORT=build/flow/route_drc.rpt-N.rpt` sorts the markers that the router
