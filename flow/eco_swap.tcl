@@ -5,10 +5,9 @@
 # meet other wires (run eco-08: insertion 373.2 ps measured, 395 ps after the
 # route, three hold endpoints short by up to 1.1 ps). Threshold-voltage swaps
 # keep every pin, so this stage balances and repairs on the route's own
-# extraction and needs no new route.
+# extraction (flow/eco_extract.tcl) and needs no new route.
 
 set flow_dir $::env(FLOW_DIR)
-set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(CORNER) "SS FF"
 set ::clock_tree_built 1
 source flow/timing_views.tcl
@@ -28,12 +27,9 @@ source constraints/skew_schedule.tcl
 source flow/eco_common.tcl
 source flow/eco_clock.tcl
 
-# Extract the route, once for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/swap_route.spef
+# Read the route's extraction, once for each corner
 foreach corner {SS FF} {
-  read_spef -corner $corner $flow_dir/swap_route.spef
+  read_spef -corner $corner $flow_dir/eco.spef
 }
 report_slack "final route"
 

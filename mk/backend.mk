@@ -82,13 +82,14 @@ endif
 
 # Threshold-voltage swaps on the ECO's route: clock rebalance, hold and slew,
 # with no new route
-SWAP_INPUTS := flow/eco_swap.tcl flow/eco_common.tcl flow/eco_clock.tcl flow/clock_balance.py \
+SWAP_INPUTS := flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_common.tcl flow/eco_clock.tcl flow/clock_balance.py \
 	flow/timing_views.tcl constraints/func.sdc constraints/skew_schedule.tcl
 
 $(FLOW_DIR)/swap.stamp: $(FLOW_DIR)/eco.odb FORCE
 	$(call stamp,$(FLOW_DIR)/eco.odb $(SWAP_INPUTS))
 
 $(FLOW_DIR)/swap.odb: $(FLOW_DIR)/swap.stamp
+	$(call run_stage,eco_extract,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco_extract.tcl)
 	$(call run_stage,eco_swap,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco_swap.tcl)
 
 # Fill, final views and GDS, then timing in both modes
