@@ -75,3 +75,5 @@ What it shows
   slew at its far end comes from the wire, and a buffer on it needs a route.
 - Not run here: the swap stage's hold check covers the functional mode only; the final report
   of the shift mode was read after it.
+- Found later: the stage wrote its database after extracting it, which dropped the router's
+  patches, and its GDS failed DRC, LVS and routing on them (run signoff-06). Run eco-10 mends it.

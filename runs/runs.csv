@@ -84,3 +84,5 @@ clock-04,2026-12-27,4bd5269,probe of the routed clock tree of route-16 and of sw
 eco-07,2026-12-27,29c3334,ECO on the route of route-16 (clock rebalance and repair; route from the guides stopped with 1 violation at iteration 53),-87.2,-5623.3,,,,5.2,,1,,
 eco-08,2026-12-27,6b5a144,ECO route from the guides ended at iteration 40 with 1 M2 short (mend stopped on DRT-1231) then finish,-91.2,-6396.5,165.2,0.0,4887.2,-1.1,,1,,
 eco-09,2026-12-27,21cf4f8,threshold-voltage swaps on the route of eco-08 (clock rebalance and hold and slew) then finish,-91.2,-6226.9,165.2,0.0,4887.2,3.7,,1,,
+eco-10,2026-12-27,91924a3,swap stage with its extraction in a session of its own (the router's patches kept) then finish,-91.2,-6226.9,165.2,0.0,4887.2,3.7,,1,,
+signoff-06,2026-12-27,21cf4f8,sign-off on the GDS of eco-09 (routing and drc and lvs fail on the lost patches and the one short),-91.2,-6372,,,,,0,,29001.0,206636

@@ -21,46 +21,46 @@ route-16). The ECO stage then balances the clk_core tree again on the routed par
 and hold there, and routes the block again from the guides (runs eco-07 and eco-08). That route ends after 40
 iterations with one M2 short in the tag logic beside the 128x64 register file, and the GDS carries it. A last
 stage balances the tree and mends hold on the final route by threshold-voltage swaps alone, which need no
-route (run eco-09).
+route (runs eco-09 and eco-10).
 
-No sign-off run has read the GDS of run eco-09 yet. The last one, signoff-05, read that of route-16 without
-the ECO and ended with SIGNOFF FAIL on setup, hold, slew and IR drop, with 25 checks passing. On the GDS of
-eco-09 the flow's own reports give these misses, each in a row of `signoff/pending`:
+Sign-off run signoff-06 read the GDS of run eco-09. The tool's function, structure and power checks, the
+grid, placement, parasitics, corners, IR drop, the clocks, the macros, goals and the SDC checks pass, 23 checks
+in all, and hold and capacitance pass in every view. Routing, DRC and LVS failed because eco-09's swap stage wrote its database after
+extracting it, which dropped the router's patches. The flow of commit 91924a3 keeps them (run eco-10), and
+eco-10's GDS, with the same cells and timing, passes the drc check alone; no full run has read it. These items
+stand open, each in a row of `signoff/pending`:
 
-- **Setup** misses by 91.2 ps at SS over 322 endpoints (TNS -6.23 ns), through the scheduler's tag logic;
-  TT and FF pass. The rebalance took it from -122.1 ps (run signoff-05). The global-route estimate gives the
-  routed nets there 15 to 35% too little capacitance (run rc-01), so meeting SS needs shorter paths through
-  that logic or more time for them in the clock schedule.
-- **Slew**: 3 pins over the 320 ps limit at SS, the worst at 346.3 ps, all loads of one long net whose
-  slew comes from its wire. A buffer on it needs a new route.
-- **Routing**: the one M2 short, between net16781 and net16758 at (99.6, 275.3) um. The mend that reroutes
-  the nets of the route's last violations on the routed block stopped on pins that lost their access point
-  (run eco-08), so it is off.
+- **Setup** misses by 91.2 ps at SS over 365 of 58,305 endpoints (TNS -6.37 ns), through the scheduler's tag
+  logic; TT and FF pass. The rebalance took it from -122.1 ps (run signoff-05). The global-route estimate
+  gives the routed nets there 15 to 35% too little capacitance (run rc-01), so meeting SS needs shorter paths
+  through that logic or more time for them in the clock schedule.
+- **Slew**: 3 pins over the 320 ps limit at SS, the worst at 346.3 ps, and 1 at TT and FF, all loads of one
+  53 fF net whose slew comes from its wire. A buffer on it needs a new route.
+- **The short**: LVS traces net16758 to net16781 at (99.6, 275.3) um, the ECO route's last marker. The
+  mend that reroutes the nets of the route's last violations on the routed block stopped on pins that lost
+  their access point (run eco-08), so it is off.
 
-Hold is met in every view (3.7 ps at FF the worst), and a sign-off ir run of the GDS of eco-08, which
-differs from eco-09 only by threshold-voltage swaps, gave 1.16% on VDD and 1.20% on VSS against the block's
-1.25%. The project's own checks add two misses. The clk_core tree reaches 373 ps at SS against 350 ps,
-with skew outside the scheduled offsets at 51 ps (SS) and 59 ps (FF), within the 80 ps, but tag_stage_one
-is off its offset by up to 27 ps at SS and 31 ps at FF against 15, since the stage-one registers of one
-gated group spread further than that, and line_buffer_read by 18 ps at FF. Idle power was 35.5% of full load against 15% on route-16 (run
-signoff-05), and the ECO adds no clock gate.
+The project's own checks add two misses. The clk_core tree reaches 373 ps at SS against 350 ps, with skew
+outside the scheduled offsets at 51 ps (SS) and 59 ps (FF), within the 80 ps, but tag_stage_one is off its
+offset by up to 27 ps at SS and 31 ps at FF against 15, since the stage-one registers of one gated group
+spread further than that, and line_buffer_read by 18 ps at FF. Idle power is 35.3% of full load against 15%.
 
 ![Routed layout of iarb](doc/layout.png)
 
 The picture is the GDS of run eco-09, on commit 98351bb's netlist (flow at commit 21cf4f8, drawn by
-`flow/layout_image.py` with the command of `make layout-image`): M2 to M7 in colour, the 19 macros, which
-have no layout in the kit, in grey outline.
+`flow/layout_image.py` with the command of `make layout-image`); eco-10 differs from it only by the router's
+patches. M2 to M7 are in colour, the 19 macros, which have no layout in the
+kit, in grey outline.
 
 ## Targets and results
 
-Every figure is of the netlist of commit 98351bb unless its source names an older run. "Sign-off" figures come from run signoff-05: `make signoff
-ECO=0 ROUTE_ANYWAY=1 THREADS=14` with the flow of commit 4bd5269, on the GDS of run route-16 without the ECO.
-"Own" figures come from the project's own checks in the same run. Figures of run eco-09 come from the flow's
-final reports and the own clock report on its GDS (flow of commit 21cf4f8), which no sign-off run has read.
+Every figure is of the netlist of commit 98351bb unless its source names an older run. "Sign-off" figures come
+from run signoff-06: `make signoff ROUTE_ANYWAY=1 THREADS=14` with the flow of commit 21cf4f8, on the GDS of run
+eco-09. "Own" figures come from the project's own checks in the same run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| RX throughput | 1000 words per 1000 rx_clk cycles | 1000 | sign-off bench, run signoff-05 |
+| RX throughput | 1000 words per 1000 rx_clk cycles | 1000 | sign-off bench, run signoff-06 |
 | NPU throughput, backlogged | 1000 words per 1000 clk_core cycles | 1000 | the same run |
 | Grants, single-line packets | 1000 per 1000 clk_core cycles | 1000 | the same run |
 | Grants, one channel alone | 1000 per 1000 clk_core cycles | 1000 | the same run |
@@ -68,26 +68,27 @@ final reports and the own clock report on its GDS (flow of commit 21cf4f8), whic
 | Tag loop | at most 10 clk_core cycles | 7; the same at 14, 16 and 18 tag bits | the same run; run widths-01 (commit f33b2b0) |
 | Setup, clk_core, after placement | at least -56 ps at SS, ideal clocks with the offsets | -18.4 ps (50 endpoints, TNS -332.1 ps) | placement report, run grt-11 (commit 4bd5269) |
 | Setup, rx_clk and scan_clk, after placement | slack 0 | +258.5 ps and +4,878.5 ps | run grt-11 |
-| Setup, final | slack 0 at SS, TT and FF | clk_core -91.2 ps at SS over 322 endpoints (TNS -6.23 ns) on eco-09 (open); -122.1 ps over 1,043 endpoints on route-16, where TT, FF and shift mode were met; -27.4 ps after the global-route repair | final reports, run eco-09; sign-off slack, run signoff-05; run grt-11 |
-| Hold, func and shift | slack 0 | met on eco-09: 3.7 ps at FF and 4.8 ps at SS in func mode, 6.1 ps at FF in shift mode; on route-16 -0.01 ps at FF in both modes and -1.6 ps in shift mode at SS | final reports, run eco-09; sign-off slack, run signoff-05 |
-| Recovery | slack 0 | met at every corner | sign-off slack, run signoff-05 |
-| Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC; early sign-off passes; output setup and hold pass at every corner | run place-07; CI's early step; run signoff-05 |
-| Slew and capacitance | within the library limits | slew: 3 pins over at SS on eco-09, the worst 346.3 ps against 320 (open); on route-16 19 pins at SS, 4 at TT and 2 at FF, and capacitance met in every view | final reports, run eco-09; sign-off electrical, run signoff-05 |
-| Insertion delay at SS | 350 ps | clk_core 373 ps (open), rx_clk 306 ps on eco-09; clk_core 411 ps on route-16; 379 ps with placement parasitics on the clock stage | own clock report, run eco-09; run signoff-05; run grt-11 |
-| Skew and scheduled offsets | 80 ps, each offset within 15 ps | on eco-09, skew outside the offsets clk_core 51 ps at SS and 59 ps at FF, rx_clk 47 and 51 ps; tag_stage_one off by up to 27 ps at SS and 31 ps at FF and line_buffer_read by 18 ps at FF (open), link_read within 6 ps. On route-16 skew was 82/83 ps, and sign-off's clocks check passed its 13 items | own clock report, run eco-09; own clock report and sign-off clocks, run signoff-05 |
-| Hold buffers | at most 10% of cell area | 2.8% (11,268 cells, shift-mode hold buffers included) | own cell report, run signoff-05 |
-| Idle power | at most 15% of full load | 35.5%: idle 14.1 mW, full load 39.7 mW of standard cells at TT (open) | own power ratio, run signoff-05 |
-| SLVT cells | at most 35% | 2.5% (5,199 cells) | own cell report, run signoff-05 |
-| Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | VDD 1.16% (8.14 mV), VSS 1.20% (8.38 mV) on eco-08, whose cells eco-09 only swaps; VDD 1.36% on route-16 | sign-off ir alone, run eco-08; sign-off ir, run signoff-05 |
-| Global and detailed routing | no overflow, no violation | global route 0 overflow; the ECO's route 1 M2 short after 40 iterations (open); route-16 0 violations after 36 passes, where sign-off's routing and DRC checks passed | run grt-11; run eco-08; runs route-16 and signoff-05 |
-| LVS | clean | passes, every item | sign-off lvs, run signoff-05 |
-| Cells | the size check allows 420,000 | the size check passes; 206,558 placed at the end | sign-off size, run signoff-05; own cell report, run signoff-05 |
-| Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | sign-off goals and placement, run signoff-05 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20; survivors 27 (a link-queue slot that no run fills) and 100 (a reset value that changes no output, not proved) | sign-off mutants, run signoff-05 |
-| Coverage, lines and branches | 90% each | 100.0% of lines, 99.4% of branches, no exclusions | sign-off coverage, run signoff-05 |
-| Gate-level bench and equivalence | pass on the synthesized and final netlists | gatesim, equiv and rtl pass | sign-off, run signoff-05 |
-| Scan shift | every chain, balanced within 10% | 16 chains of 1,734 to 1,735 flops shift through the final netlist | own scan shift, run signoff-05 |
-| Utilization | 52% | 52.2% of the core at floorplan, 61.2% at the end | floorplan stage, run grt-11; own cell report, run signoff-05 |
+| Setup, final | slack 0 at SS, TT and FF | clk_core -91.2 ps at SS over 365 endpoints (TNS -6.37 ns) (open); TT, FF and shift mode met; -122.1 ps on route-16 without the ECO | sign-off slack, runs signoff-06 and signoff-05 |
+| Hold, func and shift | slack 0 | met in every view; the flow's worst is 3.7 ps at FF | sign-off slack, run signoff-06; final reports, run eco-09 |
+| Recovery | slack 0 | met at every corner | sign-off slack, run signoff-06 |
+| Port budgets | rx 530, XOFF 470, NPU 555 ps, scan 40% | in the SDC; early sign-off passes; output setup and hold pass at every corner | run place-07; CI's early step; run signoff-06 |
+| Slew and capacitance | within the library limits | slew: 3 pins over at SS (worst 346.3 ps against 320), 1 at TT and 1 at FF, all on one net (open); capacitance met in every view | sign-off electrical, run signoff-06 |
+| Insertion delay at SS | 350 ps | clk_core 373 ps (open), rx_clk 306 ps; 411 ps on route-16 without the ECO | own clock report, runs signoff-06 and signoff-05 |
+| Skew and scheduled offsets | 80 ps, each offset within 15 ps | skew outside the offsets clk_core 51 ps at SS and 59 ps at FF, rx_clk 47 and 51 ps; tag_stage_one off by up to 27 ps at SS and 31 ps at FF and line_buffer_read by 18 ps at FF (open), link_read within 6 ps; sign-off's clocks check passes its 13 items | own clock report and sign-off clocks, run signoff-06 |
+| Hold buffers | at most 10% of cell area | 2.8% (11,274 cells, shift-mode hold buffers included) | own cell report, run signoff-06 |
+| Idle power | at most 15% of full load | 35.3%: idle 13.8 mW, full load 39.1 mW of standard cells at TT (open) | own power ratio, run signoff-06 |
+| SLVT cells | at most 35% | 2.6% (5,436 cells) | own cell report, run signoff-06 |
+| Static IR drop | 2% per rail, of which the block takes 1.25% (8.75 mV) | VDD 1.16% (8.14 mV), VSS 1.20% (8.38 mV) | sign-off ir, run signoff-06 |
+| Global and detailed routing | no overflow, no violation | global route 0 overflow; the ECO's route 1 M2 short after 40 iterations (open); sign-off's routing check finds that short and no open, and on eco-09 the rules that the lost patches break | run grt-11; run eco-08; sign-off routing, run signoff-06 |
+| DRC | clean | fails on eco-09, whose swap stage lost the router's patches; passes on eco-10, in its 157 windows | sign-off drc, run signoff-06; the drc check alone, run eco-10 |
+| LVS | clean | the short between net16758 and net16781 (open); eco-09 also lost 30 wires from its GDS, which eco-10 keeps | sign-off lvs, run signoff-06; run eco-10 |
+| Cells | the size check allows 420,000 | the size check passes; 206,636 placed at the end | sign-off size and own cell report, run signoff-06 |
+| Die area | at most 74,969 um2 | 74,969 um2 (223.560 x 335.340 um) | sign-off goals and placement, run signoff-06 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20; survivors 27 (a link-queue slot that no run fills) and 100 (a reset value that changes no output, not proved) | sign-off mutants, run signoff-06 |
+| Coverage, lines and branches | 90% each | 100.0% of lines, 99.4% of branches, no exclusions | sign-off coverage, run signoff-06 |
+| Gate-level bench and equivalence | pass on the synthesized and final netlists | gatesim, equiv and rtl pass | sign-off, run signoff-06 |
+| Scan shift | every chain, balanced within 10% | 16 chains of 1,734 to 1,735 flops shift through the final netlist | own scan shift, run signoff-06 |
+| Utilization | 52% | 52.2% of the core at floorplan, 61.2% at the end | floorplan stage, run grt-11; own cell report, run signoff-06 |
 
 Open items with their figures stand in `signoff/pending`, and the runs behind every figure in `runs/`.
 
@@ -130,8 +131,13 @@ again from the guides, since with the routed wires kept it stopped on scan-enabl
 ran for over an hour on one thread without a result. `flow/eco_mend.tcl` can then reroute the nets of the
 violations left on the routed block, in `ECO_MEND_ITER` iterations, but on this netlist it stopped on pins of
 untouched scan nets that lost their access point (run eco-08), so it is off (`ECO_MEND_ITER=0`) and the route's
-database passes on with its violations. `ECO=0` passes the routed database through unrepaired, as in run
-signoff-05. `DRT_END_ITER=N` ends the route stage's detailed routing after iteration N, as in runs route-05 and
+database passes on with its violations. The swap stage then extracts that route in a session of its own
+(`flow/eco_extract.tcl`), since extraction drops the router's patches from a database that is written after it
+(run eco-10), and `flow/eco_swap.tcl` balances the tree again on that extraction by threshold-voltage swaps
+alone (`flow/clock_balance.py --swaps-only`), slows one cell with setup slack to spare on each path that misses
+hold, and swaps the drivers of nets over the slew limit to a faster threshold voltage (run eco-09). A swap
+changes only a cell's implant layers, so nothing is routed again. `ECO=0` passes the routed database through
+unrepaired, as in run signoff-05. `DRT_END_ITER=N` ends the route stage's detailed routing after iteration N, as in runs route-05 and
 route-07 (0) and route-14 (5). `GRT_HOLD_MARGIN=0` sets the hold margin of the global-route repairs (15 ps unless set). The router peaked at 31.5 GB at ten threads
 (run route-15); at twelve threads one iteration took 47 GB (run route-07), so give the machine swap before `make
 signoff`. `make rc-compare` sets the global-route estimate of the routed database's placement against its
