@@ -10,8 +10,8 @@ closed with scheduled clock skew.
 (run gate-04), and changed twice since, each time to mend a line-buffer defect that the bench found with legal
 input. At commit 601c215 the walk keeps its tail line until the line's link entry is read, and a burst that
 finds no line waits for a discarded packet's lines (run buffer-01). At commit 98351bb that wait lasts until a
-line is free, with every channel stopped, however long the packets granted before the discard hold the NPU
-bus (run buffer-02). The outline is fixed at 223.560 x 335.340 um (74,969 um2), and the netlist of commit
+line is free, however long the packets granted before the discard hold the NPU bus, and during and after a
+wait the XOFF unit stops every channel while the RX FIFO holds more than 4 bursts (run buffer-02). The outline is fixed at 223.560 x 335.340 um (74,969 um2), and the netlist of commit
 98351bb, 164,437 cells, fills 52.2% of its core.
 
 **Layout.** The netlist of commit 98351bb is placed, clocked and globally routed with no overflow (run
@@ -98,11 +98,12 @@ Open items with their figures stand in `signoff/pending`, and the runs behind ev
 ## RTL freeze
 
 The RTL was frozen at commit 5334df1, whose netlist meets the placement gate (run gate-04). From there on an RTL
-change needs a reason from a report, a review row or a failing test. The one change since is the line-buffer
-repair of commit 601c215, for two bench cases that lost or corrupted packets with legal input (run buffer-01).
+change needs a reason from a report, a review row or a failing test. Two changes came since, both line-buffer
+repairs for bench cases that lost, corrupted or stalled packets with legal input: commit 601c215 (run
+buffer-01) and commit 98351bb (run buffer-02).
 The outline is a constant of `flow/floorplan_rules.tcl`, 223.560 x 335.340 um, 1.5 times as tall as wide
-(die_area_um2 = 74,969): the die of the first frozen netlist (commit 5750f94) at 52% utilization. The repaired
-netlist fills 52.1% of its core, and `make check-floorplan` holds the fill within one point of 52%.
+(die_area_um2 = 74,969): the die of the first frozen netlist (commit 5750f94) at 52% utilization. The netlist of
+commit 98351bb fills 52.2% of its core, and `make check-floorplan` holds the fill within one point of 52%.
 `doc/plan.rst` lists the changes between the two freezes and the runs behind them.
 
 ## Use
