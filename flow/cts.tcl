@@ -52,6 +52,11 @@ build_domain [$block findNet core_clock] [dict get $macro_pins core_clock]
 build_domain [$block findNet rx_clock] [dict get $macro_pins rx_clock]
 puts "cts: tree took [expr {[clock seconds] - $stage_start}] s, $clock_cells clock cells"
 
+# Keep the trunk and branch buffers on the power grid's M5 straps
+# (flow/clock_rails.tcl), before legalization and padding measure them
+source flow/clock_rails.tcl
+move_clock_buffers_to_straps cts
+
 # Time the built trees with the port budgets at their mean arrival
 set ::clock_tree_built 1
 read_flow_sdc
@@ -73,7 +78,14 @@ pad_tree 4
 report_skew_schedule
 
 # Legalize the last padding and keep the tree for the repair stage
+# Legalization can push a moved buffer off its strap again, so those are
+# moved once more before the check.
 detailed_placement
+foreach pass {1 2} {
+  if {![llength [move_clock_buffers_to_straps cts]]} break
+  detailed_placement
+}
+check_clock_buffers_at_straps cts
 check_placement
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

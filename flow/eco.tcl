@@ -35,53 +35,10 @@ report_slack "routed"
 set before [record_cells]
 global_route -start_incremental
 
-# Move the trunk and branch clock buffers off rail ends past the last M5 strap
-# The M1 and M2 rails are 18 nm wide, and where a row ends at a macro halo
-# beyond the last M5 pair they feed a cell over up to 5 um of rail. Two
-# BUFx16f clock branches 4.8 um east of the last VDD strap, beside a line
-# buffer, dropped 9.49 mV (1.36%) against the block's 1.25% (run
-# signoff-05). Inside the grid no cell is more than 2.7 um from a strap.
-# The leaf and macro buffers (BUFx12f) stay: those beside macros were 161
-# with them, and each move routes a clock net again.
-proc vdd_m5_straps {} {
-  set straps {}
-  foreach wire [[[ord::get_db_block] findNet VDD] getSWires] {
-    foreach box [$wire getWires] {
-      set layer [$box getTechLayer]
-      if {$layer eq "NULL" || [$layer getName] ne "M5"} continue
-      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
-    }
-  }
-  return $straps
-}
-set straps [vdd_m5_straps]
-if {![llength $straps]} {
-  error "eco: no M5 strap of VDD found"
-}
-set reach [ord::microns_to_dbu 2.8]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match clock_* [$inst getName]]} continue
-  if {![regexp {^BUFx(16f|24)_} [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set nearest {}
-  foreach strap $straps {
-    lassign $strap x y0 y1
-    if {$y0 > [$box yMin] || $y1 < [$box yMax]} continue
-    if {![llength $nearest] || abs($x - $centre) < abs([lindex $nearest 0] - $centre)} {
-      set nearest [list $x]
-    }
-  }
-  if {![llength $nearest] || abs([lindex $nearest 0] - $centre) <= $reach} continue
-  set target [expr {[lindex $nearest 0] - ([$box xMax] - [$box xMin]) / 2}]
-  lassign [$inst getLocation] x y
-  $inst setLocation $target $y
-  puts [format "eco: %s moved from x = %.3f um to %.3f um, beside the M5 strap at %.3f um" \
-    [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $target] [ord::dbu_to_microns [lindex $nearest 0]]]
-  incr moved
-}
-puts "eco: $moved clock buffers moved off rail ends"
+# Move the trunk and branch clock buffers off rail ends past the last M5
+# strap (flow/clock_rails.tcl)
+source flow/clock_rails.tcl
+set moved [llength [move_clock_buffers_to_straps eco]]
 
 # Rebalance the clock tree
 # Each round measures every clk_core sink on the routed parasitics and

@@ -1,11 +1,11 @@
 # Swaps on the final route
 #
-# The ECO's route lays every signal wire again, clock nets included, so the
-# tree that the ECO balanced comes out later, and its hold and slew repairs
-# meet other wires (run eco-08: insertion 373.2 ps measured, 395 ps after the
-# route, three hold endpoints short by up to 1.1 ps). Threshold-voltage swaps
-# keep every pin, so this stage balances and repairs on the route's own
-# extraction (flow/eco_extract.tcl) and needs no new route.
+# Threshold-voltage swaps keep every pin, so this stage balances the clock
+# tree and repairs setup, hold and slew on the route's own extraction
+# (flow/eco_extract.tcl) and needs no new route. On route-16's database, one
+# round of swaps and larger delay pads took the clock tree from 411.3 to
+# 384.6 ps of insertion delay at SS and setup at SS from -122.1 to -91.8 ps
+# (run clock-04); this stage makes no change of footprint.
 
 set flow_dir $::env(FLOW_DIR)
 set ::env(CORNER) "SS FF"
@@ -45,6 +45,13 @@ eco_clock_write_sinks $flow_dir/eco_clock_sinks_swap.tsv
 exec $::env(PYTHON_EXE) flow/clock_balance.py $flow_dir/eco_clock_sinks_swap.tsv /dev/null {*}$clock_goals \
   --sweeps 0 >@ stdout 2>@ stderr
 report_slack "clock rebalanced"
+
+# Repair setup by threshold-voltage swaps, which keep every footprint
+set stage_start [clock seconds]
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -setup_margin 0 -sequence "vt_swap" -skip_last_gasp -max_passes 20
+puts "eco_swap: setup repair took [expr {[clock seconds] - $stage_start}] s"
+report_slack "setup repaired"
 
 # Master of the same footprint in the next threshold voltage, or ""
 # The order runs from fast to slow; a master whose Liberty is not loaded is skipped.

@@ -80,11 +80,16 @@ estimate_parasitics -global_routing
 lassign [report_slack "global route"] setup hold
 set stage_start [clock seconds]
 
-# Repair slew and capacitance with a margin
+# Repair slew and capacitance with a margin, and buffer long wires
 # The extraction gives nets above 10 fF 14% more capacitance than this
 # estimate (run rc-01), and without a margin 342 pins ended over the slew
-# limit at SS after routing, the worst by 32% (run signoff-04).
-repair_design -slew_margin 25 -cap_margin 20
+# limit at SS after routing, the worst by 32% (run signoff-04). With the
+# margin alone, net26200 of the written_ahead fanout (53 fF, loads up to
+# about 170 um from an SLVT BUFx6f) still ended at 346 ps against the
+# 320 ps limit after routing (runs signoff-05 and signoff-07), where no
+# swap can speed its driver. A wire of more than 120 um from its driver gets
+# a buffer.
+repair_design -slew_margin 25 -cap_margin 20 -max_wire_length 120
 if {!$::env(SETUP_REPAIR)} {
   puts "route: setup repair skipped (SETUP_REPAIR=0)"
 } elseif {$setup > -200.0} {

@@ -55,12 +55,18 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 
 # ECO on the routed database: clock rebalance and repair on the routed
 # parasitics, hold in shift mode, and routing of the changed nets
-ECO_INPUTS := flow/eco.tcl flow/eco_common.tcl flow/eco_clock.tcl flow/clock_balance.py flow/eco_hold.tcl \
+ECO_INPUTS := flow/eco.tcl flow/eco_common.tcl flow/eco_clock.tcl flow/clock_rails.tcl flow/clock_balance.py flow/eco_hold.tcl \
 	flow/eco_route.tcl flow/eco_mend.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc constraints/shift.sdc \
 	constraints/skew_schedule.tcl
 
-# ECO=0 passes the routed database through unrepaired.
-ECO ?= 1
+# ECO=0, the default, passes the routed database through to the swap stage,
+# so that the layout has one detailed route. The repairs that add or move
+# cells run before it: the clock stage keeps the trunk buffers on the M5
+# straps and the global-route stage buffers wires over 120 um. The swap
+# stage keeps every footprint. ECO=1 runs the ECO on the routed database
+# and routes the whole block again from its guides; that second route ended
+# with one M2 short at its iteration cap (runs eco-08 and signoff-07).
+ECO ?= 0
 # The ECO's route ends after this iteration, and its mend reroutes the nets
 # of the violations left in as many iterations as ECO_MEND_ITER (0 skips it).
 ECO_DRT_END_ITER ?= 40
@@ -80,8 +86,8 @@ else
 	$(call run_stage,eco_mend,$(BACKEND_ENV) ECO_MEND_ITER=$(ECO_MEND_ITER) $(ROUTE_OPENROAD) flow/eco_mend.tcl)
 endif
 
-# Threshold-voltage swaps on the ECO's route: clock rebalance, hold and slew,
-# with no new route
+# Threshold-voltage swaps on the routed database: clock rebalance, setup,
+# hold and slew, with no new route
 SWAP_INPUTS := flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_common.tcl flow/eco_clock.tcl flow/clock_balance.py \
 	flow/timing_views.tcl constraints/func.sdc constraints/skew_schedule.tcl
 

@@ -94,7 +94,7 @@ $(FLOW_DIR)/%_timing.txt: $(FLOW_DIR)/%_report.stamp
 	cat $(FLOW_DIR)/$*_func.txt $(FLOW_DIR)/$*_shift.txt > $@
 
 # Clock tree and scheduled offsets
-CTS_INPUTS := flow/cts.tcl flow/clock_gates.tcl flow/cts_tree.tcl flow/skew.tcl flow/timing_views.tcl \
+CTS_INPUTS := flow/cts.tcl flow/clock_gates.tcl flow/cts_tree.tcl flow/skew.tcl flow/clock_rails.tcl flow/timing_views.tcl \
 	constraints/func.sdc constraints/shift.sdc constraints/skew_schedule.tcl
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb FORCE
