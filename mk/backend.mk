@@ -37,12 +37,17 @@ $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb FORCE
 	$(call stamp,$(FLOW_DIR)/cts.odb $(GRT_INPUTS),GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) SETUP_REPAIR=$(SETUP_REPAIR))
 
 # Repair hold again with one corner loaded, in each view that sign-off judges
+# Without the ECO's shift-mode repair on the routed database, shift mode is
+# repaired here at every corner: route-16's GDS missed hold by 1.6 ps from
+# scan_in[14] in shift mode at SS (run signoff-05).
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
 	$(call run_stage,grt,$(BACKEND_ENV) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) SETUP_REPAIR=$(SETUP_REPAIR) $(BACKEND_OPENROAD) flow/grt.tcl)
 	$(call run_stage,grt_hold_func_FF,HOLD_MODE=func HOLD_CORNER=FF $(GRT_HOLD_RUN))
 	$(call run_stage,grt_hold_func_SS,HOLD_MODE=func HOLD_CORNER=SS $(GRT_HOLD_RUN))
 	$(call run_stage,grt_hold_func_TT,HOLD_MODE=func HOLD_CORNER=TT $(GRT_HOLD_RUN))
 	$(call run_stage,grt_hold_shift_FF,HOLD_MODE=shift HOLD_CORNER=FF $(GRT_HOLD_RUN))
+	$(call run_stage,grt_hold_shift_SS,HOLD_MODE=shift HOLD_CORNER=SS $(GRT_HOLD_RUN))
+	$(call run_stage,grt_hold_shift_TT,HOLD_MODE=shift HOLD_CORNER=TT $(GRT_HOLD_RUN))
 
 # Detailed routing, in a process of its own
 ROUTE_INPUTS := flow/route.tcl flow/floorplan_rules.tcl
