@@ -6,8 +6,8 @@
 # buffer, dropped 9.49 mV (1.36%) against the block's 1.25% (run
 # signoff-05). Inside the grid no cell is more than 2.7 um from a strap.
 # move_clock_buffers_to_straps moves each trunk and branch buffer (BUFx16f,
-# BUFx24) that lies more than 2.8 um from the nearest M5 strap of VDD over
-# its row onto that strap. The leaf and macro buffers (BUFx12f) stay: those
+# BUFx24) that lies more than 2.8 um from the nearest M5 strap of VDD that
+# crosses its row's rails onto that strap. The leaf and macro buffers (BUFx12f) stay: those
 # beside macros were 161 with them. The clock stage calls it on the built
 # tree, before legalization; the ECO called it on the routed database.
 # It returns the names of the moved instances.
@@ -24,15 +24,35 @@ proc vdd_m5_straps {} {
   return $straps
 }
 
+# Row segment under an instance, as {x0 x1 site_width origin_x orient}, or ""
+proc row_under {inst} {
+  set box [$inst getBBox]
+  foreach row [[ord::get_db_block] getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] != [$box yMin]} continue
+    if {[$box xMax] <= [$rbox xMin] || [$box xMin] >= [$rbox xMax]} continue
+    return [list [$rbox xMin] [$rbox xMax] [[$row getSite] getWidth] [lindex [$row getOrigin] 0] [$row getOrient]]
+  }
+  return ""
+}
+
 # Distance in dbu from an instance's centre to the nearest M5 strap of VDD
-# over its row, or "" where no strap spans the row
+# that crosses the rails of its row, and that strap's x, or "" where none
+# does. A strap past the row's end, over a macro halo, feeds no cell of the
+# row.
 proc strap_distance {inst straps} {
   set box [$inst getBBox]
+  set row [row_under $inst]
+  if {![llength $row]} {
+    return ""
+  }
+  lassign $row rx0 rx1
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
   set nearest {}
   foreach strap $straps {
     lassign $strap x y0 y1
     if {$y0 > [$box yMin] || $y1 < [$box yMax]} continue
+    if {$x < $rx0 || $x > $rx1} continue
     if {![llength $nearest] || abs($x - $centre) < abs([lindex $nearest 0] - $centre)} {
       set nearest [list $x]
     }
@@ -62,7 +82,12 @@ proc move_clock_buffers_to_straps {prefix} {
     lassign $found distance strap_x
     if {$distance <= $reach} continue
     set box [$inst getBBox]
-    set target [expr {$strap_x - ([$box xMax] - [$box xMin]) / 2}]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    lassign [row_under $inst] rx0 rx1 site origin
+    # Centre the cell on the strap, on the site grid and inside the row
+    set target [expr {$strap_x - $width / 2}]
+    set target [expr {$origin + round(double($target - $origin) / $site) * $site}]
+    set target [expr {max($rx0, min($rx1 - $width, $target))}]
     lassign [$inst getLocation] x y
     $inst setLocation $target $y
     puts [format "%s: %s moved from x = %.3f um to %.3f um, beside the M5 strap at %.3f um" \
