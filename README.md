@@ -122,28 +122,28 @@ CI runs `.ci/run`, which calls `make test`. CI passed on commit d37440a from a c
 with nine steps in 32 minutes.
 
 The routing stage starts detailed routing only when setup at global route misses by less than 30 ps. `make
-signoff ROUTE_ANYWAY=1` routes a database that misses by more, to bring up the later stages. After the
-global-route stage, `flow/grt_hold.tcl` repairs hold again in one session for each of func FF, SS and TT and
-shift FF, since with two corners loaded the input delays that count from a reference pin hide hold misses at the
-fast corner (run grt-11). The ECO stage then works on the routed database with its extraction
-(`flow/eco.tcl`, `flow/eco_hold.tcl` and `flow/eco_route.tcl`). It moves trunk and branch clock buffers that
-sit past the last M5 strap of their row, rebalances the clk_core tree by threshold-voltage swaps of tree cells
-and larger delay pads (`flow/eco_clock.tcl` and `flow/clock_balance.py`, run clock-04), repairs slew, repairs
-setup by threshold-voltage swaps only, and repairs hold in both modes. Its router then routes the whole block
-again from the guides, since with the routed wires kept it stopped on scan-enable pins without an access point
-(run eco-07), and ends after iteration 40 (`ECO_DRT_END_ITER`), before the router's stubborn-tile passes, which
-ran for over an hour on one thread without a result. `flow/eco_mend.tcl` can then reroute the nets of the
-violations left on the routed block, in `ECO_MEND_ITER` iterations, but on this netlist it stopped on pins of
-untouched scan nets that lost their access point (run eco-08), so it is off (`ECO_MEND_ITER=0`) and the route's
-database passes on with its violations. `flow/eco_mend_trial.tcl`, which make never runs, is that mend with the
-wires of such nets dropped on each stop and a buffer on the slew net, as of commit 7d57861: on the route of run
-eco-08 it ran through and left 115 violations (run eco-11). The swap stage then extracts that route in a session of its own
-(`flow/eco_extract.tcl`), since extraction drops the router's patches from a database that is written after it
-(run eco-10), and `flow/eco_swap.tcl` balances the tree again on that extraction by threshold-voltage swaps
-alone (`flow/clock_balance.py --swaps-only`), slows one cell with setup slack to spare on each path that misses
-hold, and swaps the drivers of nets over the slew limit to a faster threshold voltage (run eco-09). A swap
-changes only a cell's implant layers, so nothing is routed again. `ECO=0` passes the routed database through
-unrepaired, as in run signoff-05. `DRT_END_ITER=N` ends the route stage's detailed routing after iteration N, as in runs route-05 and
+signoff ROUTE_ANYWAY=1` routes a database that misses by more, to bring up the later stages. The layout has one
+detailed route, and every repair that adds or moves a cell runs before it. The clock stage moves each trunk and
+branch clock buffer that lies more than 2.8 um from an M5 strap of VDD crossing its row onto the nearest such
+strap, before the tree is padded, and stops if legalization leaves one out of reach (`flow/clock_rails.tcl`).
+The global-route stage repairs slew and capacitance with margins and buffers every wire over 120 um, repairs
+setup and hold, and `flow/grt_hold.tcl` then repairs hold again in one session for each of func FF, SS and TT
+and shift FF, SS and TT, since with two corners loaded the input delays that count from a reference pin hide
+hold misses at the fast corner (run grt-11). After detailed routing, the swap stage extracts the route in a
+session of its own (`flow/eco_extract.tcl`), since extraction drops the router's patches from a database that
+is written after it (run eco-10), and `flow/eco_swap.tcl` works on that extraction by threshold-voltage swaps
+alone: it rebalances the clk_core tree (`flow/eco_clock.tcl` and `flow/clock_balance.py --swaps-only`, run
+clock-04), repairs setup, slows one cell with setup slack to spare on each path that misses hold, and swaps
+the drivers of nets over the slew limit to a faster threshold voltage. A swap changes only a cell's implant
+layers, so nothing is routed again.
+
+`ECO=1` runs the ECO on the routed database before the swap stage (`flow/eco.tcl`, `flow/eco_hold.tcl`,
+`flow/eco_route.tcl` and `flow/eco_mend.tcl`): it rebalances the tree with larger delay pads as well, repairs
+slew, setup and hold with new cells, and routes the whole block again from the guides, ending after iteration
+`ECO_DRT_END_ITER` (40). On the netlist of commit 98351bb that second route ended with one M2 short (runs eco-08
+and signoff-07), so the flow leaves it off. `flow/eco_mend_trial.tcl`, which make never runs, reroutes the
+nets of the ECO route's last violations on the routed block, with a buffer on one slew net, as of commit
+7d57861 (run eco-11). `DRT_END_ITER=N` ends the route stage's detailed routing after iteration N, as in runs route-05 and
 route-07 (0) and route-14 (5). `GRT_HOLD_MARGIN=0` sets the hold margin of the global-route repairs (15 ps unless set). The router peaked at 31.5 GB at ten threads
 (run route-15); at twelve threads one iteration took 47 GB (run route-07), so give the machine swap before `make
 signoff`. `make rc-compare` sets the global-route estimate of the routed database's placement against its
