@@ -14,33 +14,28 @@ line is free, however long the packets granted before the discard hold the NPU b
 wait the XOFF unit stops every channel while the RX FIFO holds more than 4 bursts (run buffer-02). The outline is fixed at 223.560 x 335.340 um (74,969 um2), and the netlist of commit
 98351bb, 164,437 cells, fills 52.2% of its core.
 
-**Layout.** The netlist of commit 98351bb is placed, clocked and globally routed with no overflow (run
-grt-11), on a grid with an M5 pair every 5.4 um, with a 25% slew margin in the global-route repair and hold
-repaired again with one corner loaded in each view. It routes with 0 violations after 36 router passes (run
-route-16). The ECO stage then balances the clk_core tree again on the routed parasitics, repairs slew, setup
-and hold there, and routes the block again from the guides (runs eco-07 and eco-08). That route ends after 40
-iterations with one M2 short in the tag logic beside the 128x64 register file, and the GDS carries it: a mend
-that routed the short's nets again on the routed block, with every other wire kept, left 115 violations (run
-eco-11). A last stage balances the tree and mends hold on the final route by threshold-voltage swaps alone,
-which need no route (runs eco-09 and eco-10).
+**Layout.** The last finished layout is the GDS of run eco-10: the netlist of commit 98351bb, built by the
+flow of commit 91924a3 and read by sign-off run signoff-07 at commit d37440a. Every layout figure in this README
+is of that GDS unless it names another run. That flow routed the block twice: after the first detailed route
+(run route-16, clean after 36 router passes), its ECO stage repaired the routed database with new cells and
+routed every net again from the guides, and that second route ended at its iteration cap with one M2 short.
+The flow now routes once, with every repair that adds or moves a cell ahead of the route and only
+threshold-voltage swaps after it (see Use). Its clock and global-route stages have run on the same netlist
+(runs cts-04 and grt-12), and no layout of it has been signed off yet.
 
-Sign-off run signoff-07 read the GDS of run eco-10 and ended with SIGNOFF OPEN. The tool's function,
-structure and power checks, the grid, placement, parasitics, corners, DRC, IR drop, the clocks, the macros,
-goals and the SDC checks pass, 24 checks in all, and hold and capacitance pass in every view. LVS finds every
-wire of the database in the GDS and no open net. These items stand open, each in a row of `signoff/pending`:
+Sign-off run signoff-07 ended with SIGNOFF OPEN. The tool's function, structure and power checks, the grid,
+placement, parasitics, corners, DRC, IR drop, the clocks, the macros, goals and the SDC checks pass, 24 checks
+in all, and hold and capacitance pass in every view. LVS finds every wire of the database in the GDS and no
+open net. These items stand open, each in a row of `signoff/pending`:
 
 - **Setup** misses by 91.2 ps at SS over 365 of 58,305 endpoints (TNS -6.37 ns), through the scheduler's tag
-  logic; TT and FF pass. The rebalance took it from -122.1 ps (run signoff-05). The global-route estimate
-  gives the routed nets there 15 to 35% too little capacitance (run rc-01), so meeting SS needs shorter paths
-  through that logic or more time for them in the clock schedule.
+  logic, and TT and FF pass. The global-route estimate gives the routed nets there 15 to 35% too little
+  capacitance (run rc-01), so meeting SS needs shorter paths through that logic or more time for them in the
+  clock schedule.
 - **Slew**: 3 pins over the 320 ps limit at SS, the worst at 346.3 ps, and 1 at TT and FF, all loads of one
-  53 fF net (net26200) whose slew comes from its wire, and which route-16 had over the limit already (run
-  signoff-05). A buffer on it needs a new route; the mend trial that
-  buffered it on the routed block left 67 violations around the buffer's two nets (run eco-11).
-- **The short**: LVS and the routing check trace net16758 to net16781 at (99.6, 275.3) um, the ECO route's
-  last marker, and the only one. The mend that reroutes the nets of the route's last violations on the
-  routed block stopped on pins that lost their access point (run eco-08); with those nets' wires dropped as
-  well it ran through and left 36 markers around the short (run eco-11), so it is off.
+  53 fF net (net26200) whose slew comes from its wire. The flow now buffers such wires at global route.
+- **The short**: LVS and the routing check trace net16758 to net16781 at (99.6, 275.3) um, the one marker
+  that the second route left. The flow no longer makes that route.
 
 The project's own checks add two misses. The clk_core tree reaches 373 ps at SS against 350 ps, with skew
 outside the scheduled offsets at 51 ps (SS) and 59 ps (FF), within the 80 ps, but tag_stage_one is off its
