@@ -90,3 +90,4 @@ eco-11,2026-12-28,7d57861,mend trial on the ECO route of eco-08: the short's net
 signoff-07,2026-12-28,9ad3675,sign-off on the GDS of eco-10 (SIGNOFF OPEN: 24 checks pass; routing and lvs open on the one short; slack and electrical open),-91.2,-6372,,,,3.7,,1,29001.0,206636
 cts-04,2026-12-28,9d21f5d,cts (trunk buffers on the M5 straps; first attempt at c5d3e85 stopped by the strap check),-1.3,-1.3,,,,9.2,,,,
 grt-12,2026-12-28,9d21f5d,global route (wires over 120 um buffered; shift hold at SS and TT too),-18.2,-220.2,,,,12.0,0,,,
+route-17,2026-12-28,9d21f5d,detailed route of grt-12 (stopped in iteration 12 with 699 violations; no routed database),,,,,,,,699,,

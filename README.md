@@ -21,7 +21,9 @@ is of that GDS unless it names another run. That flow routed the block twice: af
 routed every net again from the guides, and that second route ended at its iteration cap with one M2 short.
 The flow now routes once, with every repair that adds or moves a cell ahead of the route and only
 threshold-voltage swaps after it (see Use). Its clock and global-route stages have run on the same netlist
-(runs cts-04 and grt-12), and no layout of it has been signed off yet.
+(runs cts-04 and grt-12). Its detailed route was stopped in iteration 12 (run route-17), with the last markers in
+the same tiles beside the 128x64 register file as in every route of this netlist, and no layout of it has been
+signed off yet.
 
 Sign-off run signoff-07 ended with SIGNOFF OPEN. The tool's function, structure and power checks, the grid,
 placement, parasitics, corners, DRC, IR drop, the clocks, the macros, goals and the SDC checks pass, 24 checks
@@ -140,7 +142,7 @@ and signoff-07), so the flow leaves it off. `flow/eco_mend_trial.tcl`, which mak
 nets of the ECO route's last violations on the routed block, with a buffer on one slew net, as of commit
 7d57861 (run eco-11). `DRT_END_ITER=N` ends the route stage's detailed routing after iteration N, as in runs route-05 and
 route-07 (0) and route-14 (5). `GRT_HOLD_MARGIN=0` sets the hold margin of the global-route repairs (15 ps unless set). The router peaked at 31.5 GB at ten threads
-(run route-15); at twelve threads one iteration took 47 GB (run route-07), so give the machine swap before `make
+(run route-15) and 33.8 GB at fourteen (run route-17); at twelve threads one iteration took 47 GB (run route-07), so give the machine swap before `make
 signoff`. `make rc-compare` sets the global-route estimate of the routed database's placement against its
 extraction, for the worst path and net by net (run rc-01). `make route-markers MARKER_REPORT=build/flow/route_drc.rpt-N.rpt` sorts the markers that the router
 writes after iteration N by rule, macro and tile. Pass the same settings to every
