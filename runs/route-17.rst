@@ -37,7 +37,12 @@ to 280 um, beside fakeregfile_128x64 (``make route-markers``)::
    x     80 y    270     68 markers, cells 53.1%, 1555 pins
    x    100 y    270     14 markers, cells 50.5%, 1576 pins
 
-Most are end-of-line keep-out, short and spacing markers on M2 to M4. They are the tiles where
+Most are end-of-line keep-out, short and spacing markers on M2 to M4. The tiles sit on and beside
+the top edge of the dequeue's second register file (``u_scheduler.u_dequeue.g_macro[1]``, x = 98.9
+to 107.3 um, top at y = 263.4 um). A probe of the global-route database, not committed, counted
+the cells wholly inside x = 80 to 100 um, y = 260 to 280 um: 191 OA222x2, 189 AO21x1, 160
+OA22x2, 113 SDFHx1 and 92 OA211x2 among 1,381, most of them flat scheduler logic with seven or
+five pins a cell. They are the tiles where
 route-16 needed 36 passes and where the ECO's route left its short (runs route-16 and eco-08).
 
 What it shows
