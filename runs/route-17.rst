@@ -3,10 +3,10 @@ route-17: the one detailed route, stopped before it ended
 
 The global route of run grt-12 went to detailed routing in ``make gds ROUTE_ANYWAY=1 THREADS=14
 BACKEND_THREADS=14 ROUTE_THREADS=14`` (stages of commit 9d21f5d), at 18:34 UTC, at the router's
-default of 64 iterations. At 21:30 UTC it was in iteration 12 with 699 violations left, about
-two hours from its end by route-16's pace, and it was stopped with the machine's other runs. So
-this run has no routed database, no swap stage and no sign-off, and the next layout starts from
-the global route again.
+default of 64 iterations. It was stopped at 21:30 UTC in iteration 12, with 699 violations
+after iteration 11 and about two hours left by route-16's pace, more than the machine had left
+for it. So this run has no routed database, no swap stage and no sign-off, and the next layout
+starts from the global route again.
 
 What the tools said
 -------------------
