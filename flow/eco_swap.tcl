@@ -8,6 +8,7 @@
 # (run clock-04); this stage makes no change of footprint.
 
 set flow_dir $::env(FLOW_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(CORNER) "SS FF"
 set ::clock_tree_built 1
 source flow/timing_views.tcl
@@ -21,6 +22,9 @@ foreach corner $corners {
 
 read_db $flow_dir/eco.odb
 read_flow_sdc
+# The resizer's setup repair needs wire RC for its buffer checks (RSZ-0089),
+# though the timing here comes from the route's extraction
+source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source constraints/skew_schedule.tcl
