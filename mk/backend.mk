@@ -103,6 +103,28 @@ $(FLOW_DIR)/swap.odb: $(FLOW_DIR)/swap.stamp
 	$(call run_stage,eco_extract,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco_extract.tcl)
 	$(call run_stage,eco_swap,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco_swap.tcl)
 
+# The swap stage's script on a database from before the route
+# scripts/swap_check.tcl writes the global-route database as eco.odb and
+# its placement estimate of parasitics as eco.spef in a folder of the check's
+# own, and the stage's script then runs there. SWAP_CHECK_STAGE=cts takes the
+# clock stage's database instead. The placed database has no clock tree, so
+# its setup repair starts from 38,042 failing endpoints (run swap-01) and tells
+# nothing.
+# SWAP_SCRIPT runs another version of the script.
+SWAP_CHECK_DIR ?= $(BUILD)/swap_check
+SWAP_CHECK_STAGE ?= grt
+SWAP_SCRIPT ?= flow/eco_swap.tcl
+
+.PHONY: swap-check
+swap-check: $(FLOW_DIR)/$(SWAP_CHECK_STAGE).odb
+	rm -rf $(SWAP_CHECK_DIR) && mkdir -p $(SWAP_CHECK_DIR)
+	set -o pipefail; SWAP_CHECK_DIR=$(SWAP_CHECK_DIR) SWAP_CHECK_DB=$< $(BACKEND_ENV) $(BACKEND_OPENROAD) \
+	  scripts/swap_check.tcl 2>&1 | tee $(SWAP_CHECK_DIR)/prepare.log
+	set -o pipefail; FLOW_DIR=$(SWAP_CHECK_DIR) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) \
+	  $(SWAP_SCRIPT) 2>&1 | tee $(SWAP_CHECK_DIR)/swap.log
+	@test -s $(SWAP_CHECK_DIR)/swap.odb || { echo "swap-check: the swap stage wrote no database"; exit 1; }
+	@echo "swap-check: the swap stage ran to its end on $<"
+
 # Fill, final views and GDS, then timing in both modes
 FINISH_INPUTS := flow/finish.tcl flow/stream_gds.py flow/final_report.tcl flow/timing_views.tcl \
 	constraints/func.sdc constraints/shift.sdc

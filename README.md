@@ -112,6 +112,7 @@ commit 98351bb fills 52.2% of its core, and `make check-floorplan` holds the fil
 | `make signoff` | every stage to GDS, then the sign-off run and the project's own checks |
 | `make model` | the Murphi models (installs Debian's rumur) |
 | `make xstate` | the four-state reset simulation in Icarus |
+| `make swap-check` | the swap stage's script (`flow/eco_swap.tcl`) on the global-route database, with its placement estimate written as the SPEF that the route's extraction would give, hours before a route could reach the stage |
 | `make layout-image` | draws the GDS into `doc/layout.png` |
 | `make handoff` | the views for chip integration from the final database (see Hand-off) |
 
