@@ -23,7 +23,8 @@ The flow now routes once, with every repair that adds or moves a cell ahead of t
 threshold-voltage swaps after it (see Use). Its clock and global-route stages have run on the same netlist
 (runs cts-04 and grt-12). Its detailed route was stopped in iteration 12 (run route-17), with the last markers in
 the same tiles beside the 128x64 register file as in every route of this netlist, and no layout of it has been
-signed off yet.
+signed off yet. Its swap stage has run to its end only on databases from before the route, with estimated
+parasitics (`make swap-check`, run swap-01).
 
 Sign-off run signoff-07 ended with SIGNOFF OPEN. The tool's function, structure and power checks, the grid,
 placement, parasitics, corners, DRC, IR drop, the clocks, the macros, goals and the SDC checks pass, 24 checks
