@@ -1,4 +1,4 @@
-# Routing, ECO, finish and their reports
+# Routing, swaps, finish and their reports
 
 BACKEND_THREADS := 6
 BACKEND_OPENROAD := openroad -exit -no_splash -threads $(BACKEND_THREADS)
@@ -27,8 +27,8 @@ GRT_INPUTS := flow/grt.tcl flow/grt_hold.tcl flow/timing_views.tcl flow/floorpla
 
 # GRT_HOLD_MARGIN is the hold margin of the repair on global-route
 # parasitics, in ps. At 30 ps the clock-stage database of run grt-03 had
-# 27,365 endpoints to repair, against 2,143 at the clock stage's 10 ps, and
-# the ECO stage repairs hold again on the routed parasitics.
+# 27,365 endpoints to repair, against 2,143 at the clock stage's 10 ps. After
+# the route, only threshold-voltage swaps repair hold.
 GRT_HOLD_MARGIN ?= 15
 
 GRT_HOLD_RUN := $(BACKEND_ENV) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) $(BACKEND_OPENROAD) flow/grt_hold.tcl
@@ -37,8 +37,8 @@ $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb FORCE
 	$(call stamp,$(FLOW_DIR)/cts.odb $(GRT_INPUTS),GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) SETUP_REPAIR=$(SETUP_REPAIR))
 
 # Repair hold again with one corner loaded, in each view that sign-off judges
-# Without the ECO's shift-mode repair on the routed database, shift mode is
-# repaired here at every corner: route-16's GDS missed hold by 1.6 ps from
+# No stage after the route adds a hold buffer, so shift mode is repaired
+# here at every corner: route-16's GDS missed hold by 1.6 ps from
 # scan_in[14] in shift mode at SS (run signoff-05).
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
 	$(call run_stage,grt,$(BACKEND_ENV) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) SETUP_REPAIR=$(SETUP_REPAIR) $(BACKEND_OPENROAD) flow/grt.tcl)
@@ -58,38 +58,21 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb FORCE
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_stage,route,$(BACKEND_ENV) ROUTE_ANYWAY=$(ROUTE_ANYWAY) DRT_END_ITER=$(DRT_END_ITER) $(ROUTE_OPENROAD) flow/route.tcl)
 
-# ECO on the routed database: clock rebalance and repair on the routed
-# parasitics, hold in shift mode, and routing of the changed nets
-ECO_INPUTS := flow/eco.tcl flow/eco_common.tcl flow/eco_clock.tcl flow/clock_rails.tcl flow/clock_balance.py flow/eco_hold.tcl \
-	flow/eco_route.tcl flow/eco_mend.tcl flow/timing_views.tcl flow/floorplan_rules.tcl constraints/func.sdc constraints/shift.sdc \
-	constraints/skew_schedule.tcl
-
-# ECO=0, the default, passes the routed database through to the swap stage,
-# so that the layout has one detailed route. The repairs that add or move
-# cells run before it: the clock stage keeps the trunk buffers on the M5
-# straps and the global-route stage buffers wires over 120 um. The swap
-# stage keeps every footprint. ECO=1 runs the ECO on the routed database
-# and routes the whole block again from its guides; that second route ended
-# with one M2 short at its iteration cap (runs eco-08 and signoff-07).
-ECO ?= 0
-# The ECO's route ends after this iteration, and its mend reroutes the nets
-# of the violations left in as many iterations as ECO_MEND_ITER (0 skips it).
-ECO_DRT_END_ITER ?= 40
-ECO_MEND_ITER ?= 0
+# Route gate
+# The routed database passes to the swap stage, as eco.odb, only when the
+# router's final report holds no marker: the ECO route of an earlier flow
+# ended with one M2 short that went on into the GDS (runs eco-08 and
+# signoff-07). ALLOW_ROUTE_VIOLATIONS=1 passes it on with its markers listed,
+# for a layout that must reach GDS.
+ALLOW_ROUTE_VIOLATIONS ?= 0
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(ECO_INPUTS),ECO=$(ECO) ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_MEND_ITER=$(ECO_MEND_ITER))
+	$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route_drc.rpt scripts/route_gate.py scripts/drc_report.py,ALLOW_ROUTE_VIOLATIONS=$(ALLOW_ROUTE_VIOLATIONS))
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
-ifeq ($(ECO),0)
-	@echo "flow: eco skipped (ECO=0), the routed database passes through unrepaired" | tee -a $(FLOW_DIR)/times.txt
+	@mkdir -p $(FLOW_DIR)/logs
+	set -o pipefail; python3 scripts/route_gate.py $(FLOW_DIR)/route_drc.rpt $(ALLOW_ROUTE_VIOLATIONS) 2>&1 | tee $(FLOW_DIR)/logs/route_gate.log
 	cp $(FLOW_DIR)/route.odb $@
-else
-	$(call run_stage,eco,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco.tcl)
-	$(call run_stage,eco_hold,$(BACKEND_ENV) $(BACKEND_OPENROAD) flow/eco_hold.tcl)
-	$(call run_stage,eco_route,$(BACKEND_ENV) ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) $(ROUTE_OPENROAD) flow/eco_route.tcl)
-	$(call run_stage,eco_mend,$(BACKEND_ENV) ECO_MEND_ITER=$(ECO_MEND_ITER) $(ROUTE_OPENROAD) flow/eco_mend.tcl)
-endif
 
 # Threshold-voltage swaps on the routed database: clock rebalance, setup,
 # hold and slew, with no new route
@@ -179,6 +162,19 @@ layout-image: $(FLOW_DIR)/final.gds
 MARKER_REPORT ?= $(FLOW_DIR)/route_drc.rpt
 route-markers:
 	MARKER_DB=$(FLOW_DIR)/grt.odb MARKER_REPORT=$(MARKER_REPORT) openroad -python -exit -threads 1 scripts/route_markers.py
+
+# The route gate must stop a routed database with a marker, pass it with
+# ALLOW_ROUTE_VIOLATIONS=1 and pass a clean report
+.PHONY: check-route-gate
+check-route-gate:
+	@python3 scripts/route_gate.py tests/cases/route_gate_short.rpt 0 2>&1 \
+	  | grep -q "^route-gate: FAIL, 1 routing violations" \
+	  || { echo "check-route-gate: FAIL, the report with a short was not refused"; exit 1; }
+	@python3 scripts/route_gate.py tests/cases/route_gate_short.rpt 1 >/dev/null \
+	  || { echo "check-route-gate: FAIL, ALLOW_ROUTE_VIOLATIONS=1 did not pass the short on"; exit 1; }
+	@python3 scripts/route_gate.py tests/cases/route_gate_clean.rpt 0 | grep -q "^route-gate: PASS" \
+	  || { echo "check-route-gate: FAIL, the clean report was refused"; exit 1; }
+	@echo "check-route-gate: PASS, the short stops the gate and the clean report passes"
 
 # The marker reader must stop on a report line that it cannot read
 .PHONY: check-route-markers

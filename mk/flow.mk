@@ -107,7 +107,7 @@ $(FLOW_DIR)/cts_tree.odb: $(FLOW_DIR)/cts.stamp
 # CTS_SETUP_MARGIN is the margin, in ps, of the setup repair with placement
 # parasitics (flow/cts_repair.tcl).
 # SETUP_REPAIR=0 skips setup repair at the clock and global-route stages,
-# for a routing trial that leaves setup to the ECO stage.
+# for a routing trial that leaves setup to the swap stage.
 CTS_SETUP_MARGIN ?= 30
 SETUP_REPAIR ?= 1
 CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/timing_views.tcl flow/floorplan_rules.tcl \

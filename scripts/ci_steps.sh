@@ -40,6 +40,7 @@ step goals make goals THREADS=4
 step dequeue-miss make dequeue-miss THREADS=4
 step floorplan-rules make check-floorplan
 step route-markers make check-route-markers
+step route-gate make check-route-gate
 step spef-compare make check-spef-compare
 
 # Collect the function checks

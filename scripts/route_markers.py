@@ -2,7 +2,6 @@
 
 import collections
 import os
-import re
 import sys
 
 import odb
@@ -12,35 +11,13 @@ report = os.environ["MARKER_REPORT"]
 tile = float(os.environ.get("MARKER_TILE", "10"))
 
 # Read the markers
-# Every marker is a type line, a sources line and a box line. Any other
-# line stops the script, so that a changed format is never read as empty.
-type_line = re.compile(r"^violation type: (\S.*)$")
-sources_line = re.compile(r"^\s+srcs:(.*)$")
-box_line = re.compile(r"^\s+bbox = \( *(-?[\d.]+), *(-?[\d.]+) *\) - \( *(-?[\d.]+), *(-?[\d.]+) *\) on Layer (\S+)$")
-markers = []
-current = None
-with open(report) as handle:
-    for number, line in enumerate(handle, 1):
-        line = line.rstrip("\n")
-        if not line.strip():
-            continue
-        match = type_line.match(line)
-        if match:
-            current = {"rule": match.group(1), "sources": []}
-            continue
-        match = sources_line.match(line)
-        if match and current is not None:
-            current["sources"] = match.group(1).split()
-            continue
-        match = box_line.match(line)
-        if match and current is not None:
-            x0, y0, x1, y1 = (float(value) for value in match.group(1, 2, 3, 4))
-            current["box"] = (x0, y0, x1, y1)
-            current["layer"] = match.group(5)
-            markers.append(current)
-            current = None
-            continue
-        sys.exit(f"markers: FAIL, line {number} of {report} not understood: {line!r}")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from drc_report import ReportError, read_markers
+
+try:
+    markers = read_markers(report)
+except ReportError as error:
+    sys.exit(f"markers: FAIL, {error}")
 if not markers:
     sys.exit(f"markers: FAIL, no marker read from {report}")
 print(f"markers: {len(markers)} markers read from {report}")

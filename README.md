@@ -108,11 +108,12 @@ commit 98351bb fills 52.2% of its core, and `make check-floorplan` holds the fil
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model tests, bench, mutants and coverage, flow through placement, early sign-off, goals on the placed database, the dequeue_backlog test on the old dequeue, floorplan and scan rules |
+| `make test` | what CI runs: model tests, bench, mutants and coverage, flow through placement, early sign-off, goals on the placed database, the dequeue_backlog test on the old dequeue, floorplan and scan rules, the route gate |
 | `make place` | synthesis, floorplan, scan swap and stitch, power grid and placement into `build/flow` |
 | `make signoff` | every stage to GDS, then the sign-off run and the project's own checks |
 | `make model` | the Murphi models (installs Debian's rumur) |
 | `make xstate` | the four-state reset simulation in Icarus |
+| `make check-route-gate` | the route gate on a report with one short, which it must refuse, and on a clean one |
 | `make swap-check` | the swap stage's script (`flow/eco_swap.tcl`) on the global-route database, with its placement estimate written as the SPEF that the route's extraction would give, hours before a route could reach the stage |
 | `make layout-image` | draws the GDS into `doc/layout.png` |
 | `make handoff` | the views for chip integration from the final database (see Hand-off) |
@@ -136,13 +137,12 @@ clock-04), repairs setup, slows one cell with setup slack to spare on each path 
 the drivers of nets over the slew limit to a faster threshold voltage. A swap changes only a cell's implant
 layers, so nothing is routed again.
 
-`ECO=1` runs the ECO on the routed database before the swap stage (`flow/eco.tcl`, `flow/eco_hold.tcl`,
-`flow/eco_route.tcl` and `flow/eco_mend.tcl`): it rebalances the tree with larger delay pads as well, repairs
-slew, setup and hold with new cells, and routes the whole block again from the guides, ending after iteration
-`ECO_DRT_END_ITER` (40). On the netlist of commit 98351bb that second route ended with one M2 short (runs eco-08
-and signoff-07), so the flow leaves it off. `flow/eco_mend_trial.tcl`, which make never runs, reroutes the
-nets of the ECO route's last violations on the routed block, with a buffer on one slew net, as of commit
-7d57861 (run eco-11). `DRT_END_ITER=N` ends the route stage's detailed routing after iteration N, as in runs route-05 and
+The routed database goes on to the swap stage only when the router's final marker report is empty
+(`scripts/route_gate.py`, log in `build/flow/logs/route_gate.log`); `ALLOW_ROUTE_VIOLATIONS=1` passes it on
+with its markers listed. `flow/retired/` holds the scripts of the ECO that repaired the routed block with new
+cells and routed it a second time (`eco.tcl`, `eco_hold.tcl`, `eco_route.tcl`, `eco_mend.tcl`), whose route
+left the M2 short of the GDS of run eco-10, and of a mend trial (`eco_mend_trial.tcl`, run eco-11). Make and CI
+no longer run them; they run in place under `flow/` at commit 48c7d25, the ECO as `make signoff ECO=1`. `DRT_END_ITER=N` ends the route stage's detailed routing after iteration N, as in runs route-05 and
 route-07 (0) and route-14 (5). `GRT_HOLD_MARGIN=0` sets the hold margin of the global-route repairs (15 ps unless set). The router peaked at 31.5 GB at ten threads
 (run route-15) and 33.8 GB at fourteen (run route-17); at twelve threads one iteration took 47 GB (run route-07), so give the machine swap before `make
 signoff`. `make rc-compare` sets the global-route estimate of the routed database's placement against its
