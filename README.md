@@ -6,25 +6,14 @@ line buffer, and sends whole packets to the NPU bus in weighted fair order, one 
 clk_core cycle. It is one flat ASAP7 block with 19 SRAM macros, and its SRAM and scheduler-loop paths are to be
 closed with scheduled clock skew.
 
-**The design is not signed off.** The RTL was frozen at commit 5334df1, whose netlist met the placement gate
-(run gate-04), and changed twice since, each time to mend a line-buffer defect that the bench found with legal
-input. At commit 601c215 the walk keeps its tail line until the line's link entry is read, and a burst that
-finds no line waits for a discarded packet's lines (run buffer-01). At commit 98351bb that wait lasts until a
-line is free, however long the packets granted before the discard hold the NPU bus, and during and after a
-wait the XOFF unit stops every channel while the RX FIFO holds more than 4 bursts (run buffer-02). The outline is fixed at 223.560 x 335.340 um (74,969 um2), and the netlist of commit
-98351bb, 164,437 cells, fills 52.2% of its core.
+**The design is not signed off.** The netlist of commit 98351bb (see RTL freeze), 164,437 cells, fills 52.2%
+of the core of the fixed outline, 223.560 x 335.340 um (74,969 um2).
 
-**Layout.** The last finished layout is the GDS of run eco-10: the netlist of commit 98351bb, built by the
+**Layout.** The last finished layout is the GDS of run eco-10: the netlist of commit 98351bb, laid out by the
 flow of commit 91924a3 and read by sign-off run signoff-07 at commit d37440a. Every layout figure in this README
-is of that GDS unless it names another run. That flow routed the block twice: after the first detailed route
-(run route-16, clean after 36 router passes), its ECO stage repaired the routed database with new cells and
-routed every net again from the guides, and that second route ended at its iteration cap with one M2 short.
-The flow now routes once, with every repair that adds or moves a cell ahead of the route and only
-threshold-voltage swaps after it (see Use). Its clock and global-route stages have run on the same netlist
-(runs cts-04 and grt-12). Its detailed route was stopped in iteration 12 (run route-17), with the last markers in
-the same tiles beside the 128x64 register file as in every route of this netlist, and no layout of it has been
-signed off yet. Its swap stage has run to its end only on databases from before the route, with estimated
-parasitics (`make swap-check`, run swap-01).
+is of that GDS unless it names another run. The flow as it now stands (see Use) has no finished layout yet: its
+stages up to global route gave runs cts-04 and grt-12, and its swap stage has run only on databases from before
+the route (run swap-01).
 
 Sign-off run signoff-07 ended with SIGNOFF OPEN. The tool's function, structure and power checks, the grid,
 placement, parasitics, corners, DRC, IR drop, the clocks, the macros, goals and the SDC checks pass, 24 checks
@@ -40,7 +29,7 @@ open net. These items stand open, each in a row of `signoff/pending`:
 - **The short**: LVS and the routing check trace net16758 to net16781 at (99.6, 275.3) um, the one marker
   that the second route left. The flow no longer makes that route.
 
-The project's own checks add two misses. The clk_core tree reaches 373 ps at SS against 350 ps, with skew
+The project's own checks add three misses. The clk_core tree reaches 373 ps at SS against 350 ps, with skew
 outside the scheduled offsets at 51 ps (SS) and 59 ps (FF), within the 80 ps, but tag_stage_one is off its
 offset by up to 27 ps at SS and 31 ps at FF against 15, since the stage-one registers of one gated group
 spread further than that, and line_buffer_read by 18 ps at FF. Idle power is 35.3% of full load against 15%.
